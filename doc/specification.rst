@@ -1,0 +1,445 @@
+=======================================
+Ekibastuz-LLR soft-decision slicer
+=======================================
+
+Ekibastuz-LLR slices 48 PAM4 symbols in every cycle of the core clock and gives, for each symbol, two log-likelihood ratios (one for each Gray-coded bit) and a hard decision. One instance serves one receive lane at 53.125 GBd. It sits between the lane's feed-forward equalizer and the soft-decision inner FEC decoder. A one-tap decision-feedback equalizer is folded into the slicer as four speculative threshold sets, one for each previous decision. The noise model keeps a mean and a variance for each of 16 bins (previous level by current level) and adapts them from the decided symbols.
+
+The block is built as twelve copies of one hardened tile (``llr_tile``, instances ``u_tile_0`` to ``u_tile_11``) under a top partition (``llr_top``). Tile t serves symbols 4t to 4t+3. The top holds the input and output registers, the branch resolution across tiles, the statistics hub, the table derivation and broadcast, and the APB register file.
+
+This document is the reference for the RTL, the reference model (``model/llr_model.py``) and the testbench. Results are bit-exact and cycle-exact against the model.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - uncertainty (hold, setup)
+   * - ``clk``
+     - ``clk``
+     - 903.3 ps (1.107 GHz)
+     - 10 ns
+     - 8 ps, 30 ps
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 200 ps, 200 ps
+
+``clk`` and ``pclk`` are asynchronous. In ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1. The tile sees ``clk`` only.
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the pins. Each passes through a reset synchronizer (``reset_sync``: two flip-flops with asynchronous clear, released synchronously) and then through two further plain flip-flops of its own domain. Only the output of the second plain flip-flop is used, as a synchronous reset, in clock-gate enables and for the tile reset. The synchronizer output changes at an arbitrary phase of the clock when the pin falls, so it never reaches a data input, an enable or a port directly. In ``test_mode`` the reset synchronizer passes the pin through, so that the reset is controllable during scan test.
+
+Timing in this document counts rising edges of ``clk`` (core cycles) and of ``pclk`` (APB cycles). A register written "at the end of cycle n" holds its new value during cycle n+1. A port value "in cycle n" is the one present at the rising edge that ends cycle n.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit
+   * - sample x
+     - 8-bit signed
+     - 1 LSB
+   * - scaled sample xs = 4x
+     - 10-bit signed
+     - 1/4 LSB
+   * - mean mu
+     - 10-bit signed (two fraction bits)
+     - 1/4 LSB
+   * - threshold T
+     - 10-bit signed
+     - 1/4 LSB
+   * - variance V
+     - 14-bit unsigned, 1 to 16383
+     - 1/16 LSB\ :sup:`2`
+   * - inverse variance
+     - 8-bit mantissa m, 4-bit exponent p
+     - 1/V is about m x 2\ :sup:`-(8+p)`
+   * - LLR factor f
+     - 8-bit unsigned
+     - 1/32
+   * - LLR
+     - 5-bit signed, -16 to 15
+     -
+
+Every right shift of a signed value is arithmetic (rounds towards minus infinity). Products and shifts truncate. Nothing else rounds, except the final LLR scaling.
+
+Levels and Gray code
+--------------------
+
+The four levels are numbered 0 to 3 from the most negative. The Gray code of level l is the bit pair (b1, b0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - b1
+     - b0
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - 1
+   * - 2
+     - 1
+     - 1
+   * - 3
+     - 1
+     - 0
+
+The DFE state s of a symbol is the decided level of the symbol before it. Bin b = 4s + l collects symbols of state s decided as level l.
+
+Table
+=====
+
+The table is the set of values that the tiles need: the thresholds, the means, the inverse variances and the LLR factor. The top derives it from its mean and variance registers and the calibration, and broadcasts it to all tiles. Bus layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - ``table_threshold[119:0]``
+     - [10(3s+j)+9 : 10(3s+j)]
+     - T[s][j], j = 0, 1, 2
+   * - ``table_mean[159:0]``
+     - [10b+9 : 10b]
+     - mu[b]
+   * - ``table_inv_var[191:0]``
+     - [12b+11 : 12b]
+     - {p[3:0], m[7:0]} of bin b
+   * - ``table_llr_factor[7:0]``
+     - [7:0]
+     - f
+
+Derivation, from the snapshot of means mu, variances V and calibration c (see `Table refresh`_):
+
+- T[s][j] = (mu[4s+j] + mu[4s+j+1]) >>> 1, an 11-bit sum shifted to 10 bits.
+- For each bin, p = floor(log2 V) (0 to 13), v8 = (V << (13 - p)) >> 6 (the top eight bits of V normalized to 14 bits, 128 to 255), and m = min(255, floor(32768 / v8)) (128 to 255).
+- f = c.
+
+Slicing and branch resolution
+=============================
+
+For sample x with state s, the decision is the number of thresholds that xs reaches:
+
+    d(x, s) = [xs >= T[s][0]] + [xs >= T[s][1]] + [xs >= T[s][2]]
+
+The count is used as it stands, also when the thresholds are not in order.
+
+Each tile slices its four samples for all four states and forms, for each symbol i, the map M_i(s) = d(x_i, s). It composes the four maps into the tile map TM(s) = M_3(M_2(M_1(M_0(s)))) and sends it as ``map_data[2s+1:2s]`` = TM(s).
+
+The top keeps the state S, which is the decided level of the last symbol of the last valid cycle (0 after a core reset). It forms the prefix maps P_0 = identity and P_(t+1) = TM_t o P_t. Tile t's entry state is E_t = P_t(S), sent as ``entry_state``. For a valid cycle, S becomes P_12(S); an invalid cycle leaves S alone. In the tile, symbol 0 has state E_t, and symbol i+1 has the decision of symbol i as its state. A symbol's decision is M_i of its state.
+
+Distances and LLRs
+==================
+
+The sizing parameter CANDIDATES (``llr_tile`` and ``tile_distance``) chooses the candidate levels of a symbol with decision d:
+
+- CANDIDATES = 4: all four levels.
+- CANDIDATES = 3: d-1, d and d+1, clamped to 0, 1, 2 for d = 0 and to 1, 2, 3 for d = 3.
+
+Both sets hold the decided level and both values of each Gray bit. The design as built uses CANDIDATES = 3 (see `Size`_).
+
+For each candidate level l of a symbol with state s, with bin b = 4s + l:
+
+- e_l = xs - mu[b], 11-bit signed.
+- q_l = e_l x e_l, 20-bit unsigned.
+- P_l = q_l x m[b], 28-bit unsigned.
+- D_l = P_l >> (6 + p[b]), 22-bit unsigned.
+
+D_l is about 4 e\ :sup:`2` / V. The minima run over the candidate levels only:
+
+- A0 = min D over levels with b1 = 0 (0, 1); A1 = min over b1 = 1 (2, 3).
+- B0 = min D over levels with b0 = 0 (0, 3); B1 = min over b0 = 1 (1, 2).
+
+The raw differences are R1 = A1 - A0 and R0 = B1 - B0 (23-bit signed). A positive LLR favours bit value 0. The factor product is F = R x f (31-bit signed). The LLR is F / 128, rounded to nearest with ties away from zero, then saturated:
+
+    L = sat(F >= 0 ? (F + 64) >> 7 : -((-F + 64) >> 7)), sat to -16 .. 15
+
+Output of symbol k (k = 0 to 47, 4t + i for symbol i of tile t):
+
+- ``llr_data[10k+9:10k+5]`` = L of b1, ``llr_data[10k+4:10k]`` = L of b0.
+- ``llr_decision[2k+1:2k]`` = {b1, b0} of the decided level.
+
+``llr_data`` and ``llr_decision`` are all zero in every cycle in which ``llr_valid`` is low.
+
+Statistics
+==========
+
+Tile contribution
+-----------------
+
+Each valid symbol adds to its bin b = 4s + d: a count of 1, its sample x, and its squared error min(q_d, 16383), where q_d is the square of the decided level's e_d from the distance stage. The chain carries, for each bin, a count (6 bits), a sum of samples (14-bit signed) and a sum of squared errors (20 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits of bin b
+   * - ``stat_in_count[95:0]``, ``stat_out_count``
+     - [6b+5 : 6b]
+   * - ``stat_in_sum[223:0]``, ``stat_out_sum``
+     - [14b+13 : 14b]
+   * - ``stat_in_sqerr[319:0]``, ``stat_out_sqerr``
+     - [20b+19 : 20b]
+
+A tile registers stat_out = stat_in + its own contribution once a cycle. Invalid symbols add nothing. The chain runs in two segments: tiles 0 to 7 (tile 0's input is zero, tile t takes tile t-1's output) and tiles 11 to 8 (tile 11's input is zero, tile t takes tile t+1's output). Tile 7 and tile 8 feed the hub.
+
+Alignment
+---------
+
+Let port cycle c be the cycle in which a sample is on ``sample_data`` with ``sample_valid`` accepted. Tile t adds the statistics of port cycle c into its chain register at the end of cycle c+10. The western segment output in cycle n therefore holds tile t's symbols of port cycle n - 18 + t (t = 0 to 7), and the eastern segment output holds tile t's symbols of port cycle n - 3 - t (t = 8 to 11).
+
+Hub
+---
+
+All hub registers below are cleared while the core is held in reset. A phase bit ph is 0 in the first cycle after that reset and toggles every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - written at the end of
+     - value
+   * - seg[b]
+     - every cycle
+     - west[b] + east[b] (7, 15 and 21 bits)
+   * - acc[b]
+     - ph = 0 cycles
+     - seg[b]
+   * - batch[b]
+     - ph = 1 cycles
+     - acc[b] + seg[b]: count C (0 to 96), sum S (16-bit signed), error E (22 bits)
+   * - q[b], even b
+     - ph = 0 cycles
+     - quotients of batch[b] (below)
+   * - q[b], odd b
+     - ph = 1 cycles
+     - quotients of batch[b]
+   * - step[b]
+     - ph = 0 cycles
+     - update step and enable (below)
+   * - mu[b], V[b]
+     - ph = 1 cycles
+     - updated value, if enabled
+
+So a batch written at the end of cycle n (ph = 1) holds the chain outputs of cycles n-2 and n-1, which are port cycles n-20 to n-12. Its even bins are divided at the end of n+1, its odd bins at the end of n+2, the step is formed at the end of n+3 and the value is written at the end of n+4. Each bin's update loop (mu to step to mu) is two cycles long, and all bins are written on the same edge.
+
+Quotients, with the reciprocal R_C = ceil(32768 / C) for C = 1 to 96 (16 bits):
+
+- batch mean bm = sat10((S x R_C) >>> 13), saturated to -512 .. 511.
+- batch error be = min(16383, (E x R_C) >> 15).
+- nz = (C != 0).
+
+Step, with the mean step k_m and the variance step k_v (each 1 to 8) from the control copy in that cycle:
+
+- dm = (bm - mu[b]) >>> k_m (11-bit signed difference).
+- dv = (be - V[b]) >>> k_v (15-bit signed difference).
+- en = nz and not freeze and (the load hold count is 0).
+
+Update: mu[b] = mu[b] + dm, V[b] = min(16383, max(1, V[b] + dv)).
+
+A load of initial values (`Commands`_) writes every mu[b] and V[b] from the control copy and takes precedence over an update on the same edge. On the same edge it clears every step's enable and sets the load hold count to 40. The count falls by one every cycle. While it is not 0, no step is enabled. This keeps every update after a load to statistics that were binned and measured with a table derived from the loaded values: in the worst case the first batch that holds only such symbols has its step formed at the end of cycle L+39, for a load at the end of cycle L.
+
+Table refresh
+-------------
+
+A counter tc counts 0 to 7 and wraps. It is 0 in the first cycle after a core reset.
+
+- At the end of every cycle with tc = 7, the derivation snapshot takes mu, V and the calibration, and the broadcast registers take the table derived from the previous snapshot.
+- ``table_load`` is high in the cycle after each broadcast, except after the first broadcast after a core reset, whose snapshot was taken before any was valid.
+
+Each table version stays on the bus for eight cycles. A tile registers ``table_load`` at its edge (cycle u). At the end of cycle u it writes its slicing copy (thresholds) from the bus, and at the end of cycle u+5 its distance copy (means, inverse variances, factor). Every symbol therefore uses one table version: the thresholds in its slicing cycle c+3, and the means, inverse variances and factor selected in cycle c+8, which travel with the symbol down the pipeline.
+
+The loop from a bin write to the first symbol that uses the new value is: up to 8 cycles to the next snapshot, 8 to the broadcast, 2 to the slicing copy, and the symbol's own stages.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - written at the end of cycle
+     - where
+     - content
+   * - 1
+     - c
+     - top, west end
+     - sample input register
+   * - 2
+     - c+1
+     - top, near each tile
+     - distribution register
+   * - 3
+     - c+2
+     - tile
+     - sample capture
+   * - 4
+     - c+3
+     - tile
+     - slicing, per-symbol maps, tile map
+   * - 5
+     - c+4
+     - top, hub
+     - map capture
+   * - 6
+     - c+5
+     - top, hub
+     - prefix maps P_1 .. P_12
+   * - 7
+     - c+6
+     - top, hub
+     - state S and entry states
+   * - 8
+     - c+7
+     - tile
+     - entry capture
+   * - 9
+     - c+8
+     - tile
+     - state resolution, table selection, differences e
+   * - 10
+     - c+9
+     - tile
+     - squares q
+   * - 11
+     - c+10
+     - tile
+     - products P; statistics chain register
+   * - 12
+     - c+11
+     - tile
+     - exponent shift D
+   * - 13
+     - c+12
+     - tile
+     - minima and differences R
+   * - 14
+     - c+13
+     - tile
+     - factor products F
+   * - 15
+     - c+14
+     - tile
+     - rounding and saturation (tile outputs)
+   * - 16
+     - c+15
+     - top, near each tile group
+     - collection register
+   * - 17
+     - c+16
+     - top, north end
+     - output register
+
+A sample accepted in port cycle c leaves with ``llr_valid`` high in cycle c+17. The latency is 17 cycles against the limit of 24. The throughput is 48 symbols in every cycle in which ``sample_valid`` is accepted. There is no backpressure.
+
+The valid bit of a cycle travels with it. The tile's map carries it as ``map_valid``, the top's state loop takes the AND of the twelve ``map_valid`` bits, the tiles take ``entry_valid`` as the valid bit of stages 8 to 15, and ``llr_valid`` is the AND of the twelve collected tile ``llr_valid`` bits.
+
+Core reset and start-up
+=======================
+
+The core reset is the output of the second plain flip-flop after the reset synchronizer, so it is active from the second rising edge after ``rst_n`` falls. The hold register is set at the end of every cycle in which the core reset is active, and the core is held while it is set. It stays set until a control copy has landed after the reset ends (`Control copy`_). While the core is held:
+
+- every pipeline valid bit, the state S, the hub statistics, tc, ph, the load hold count and ``table_load`` are cleared, and the tiles are reset through their ``rst_n`` (one register in the top and one at the tile's edge);
+- ``llr_valid`` is low (from the fourth rising edge after ``rst_n`` falls);
+- ``sample_valid`` is ignored.
+
+When the copy lands (its capture edge at the end of cycle x, with the core reset inactive), the hold register clears at the end of cycle x+1, and mu and V of every bin are written from the initial values of the copy on that edge. Call the first cycle after the hold r0. The first broadcast with ``table_load`` is at the end of r0+15 (``table_load`` high in r0+16), derived from the initial values. ``sample_valid`` is accepted from cycle r0+17 on, so no symbol is ever sliced or measured with a table that was not derived from the copied initial values. Until then, bins see no statistics, so no update takes place.
+
+The tiles' table copies and the snapshot registers have no reset: none of their values reaches an output before it is written.
+
+APB reset
+=========
+
+``presetn`` low resets the APB domain two ``pclk`` cycles later. While it is in reset, ``apb_pready`` is low and no transfer completes. Its registers return to their defaults, any handshake in flight is dropped, and a control copy is requested so that the core follows the defaults once the reset ends. The core keeps running, on its previous copy, until that copy lands. The snapshot shadows keep their contents.
+
+APB and clock-domain crossings
+==============================
+
+The register map and the outcome of every access are in the interface description. This section fixes the crossing structures, which decide the cycle timing.
+
+Synchronizers
+-------------
+
+Every signal that crosses is a single flip-flop output in its source domain and enters a two-flop synchronizer (``sync_2ff``) in its destination domain. Multi-bit values cross only as data held stable while a request is high, and are captured on an enable that follows from a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - copy request
+     - pclk
+     - clk
+     - control values are stable and should be copied
+   * - command request
+     - pclk
+     - clk
+     - command code is stable and should be executed
+   * - copy acknowledge
+     - clk
+     - pclk
+     - follows the synchronized copy request
+   * - command acknowledge
+     - clk
+     - pclk
+     - set when the command executes, cleared when the request falls
+   * - core reset
+     - clk
+     - pclk
+     - the core reset (output of the second plain flip-flop)
+   * - core held
+     - clk
+     - pclk
+     - the hold register
+
+Control copy
+------------
+
+The core keeps its own copy of the control values (freeze, k_m, k_v, calibration, and the sixteen initial means and variances). Four-phase handshake, APB side:
+
+- Idle. A copy starts when one is pending, or the synchronized core-held bit is 1, while the synchronized acknowledge is 0 and the synchronized core reset is 0. The request rises and the pending flag clears.
+- Request. Ends when the synchronized acknowledge is 1. If the synchronized core reset is 1 first, the request is dropped and the copy becomes pending again (the core is in reset and cannot take it).
+- Done. The request is low. Back to idle when the synchronized acknowledge is 0.
+
+A copy becomes pending on every accepted write to a control register, and after an APB reset. A control write waits (``apb_pready`` low) while the handshake is in the request state, so the values never change while the core may be copying them.
+
+Core side: while the synchronized request is 1, the acknowledge is 0 and the core reset is inactive, the core captures every control value at the end of that cycle (the landing) and sets the acknowledge. The acknowledge falls when the synchronized request is 0. The core reset clears it.
+
+Commands
+--------
+
+A command (load of initial values, or snapshot) uses its own four-phase handshake. On a write to the command register the APB side:
+
+- completes at once with ``apb_pslverr`` if the value does not have exactly one command bit set, or if the synchronized core-held bit is 1;
+- otherwise waits while a copy is pending or not idle, or while the command handshake is not idle;
+- then raises the command request with the command code, and keeps ``apb_pready`` low;
+- completes without error when the synchronized acknowledge is 1, and with ``apb_pslverr`` if the synchronized core-held bit is 1 first. The request then falls, and the handshake waits for the acknowledge to fall before it is idle again.
+
+Core side: a command executes in a cycle in which the synchronized request is 1, the acknowledge is 0 and the core is not held. At the end of that cycle it takes effect and the acknowledge rises. A load writes mu and V from the copy (`Hub`_). A snapshot writes the core snapshot shadow from mu and V. All bins are written on the same edge, so the shadow is coherent. On the edge at which the APB side sees the synchronized acknowledge of a snapshot, it copies the core shadow into the APB shadow, which the ``SNAP`` registers read. Neither shadow has a reset.
+
+A core reset too short for the APB side to see lets a command in flight execute after the core leaves reset, and it then completes without error.
+
+Floorplan and clocking
+======================
+
+To be completed from the first placement (outline, hub, strips, track budget, pins per edge, power grid, clock trunk).
+
+Size
+====
+
+To be completed from the first synthesis count.
