@@ -116,7 +116,7 @@ There is no backpressure. ``llr_data`` and ``llr_decision`` are zero in every cy
 Tile ports (``llr_tile``)
 =========================
 
-Every input is registered at the tile's edge and every output comes from a register, except that the table bus is written straight into the tile's table copies, which load only on ``table_load``.
+Every output comes from a register. Every input is registered at the tile's edge, with two exceptions: the table bus is written straight into the tile's table copies, which load only on ``table_load``, and the statistics chain input is added straight into the chain register, since the chain advances one tile a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +242,8 @@ Requests that meet
      - waits until all are idle, then proceeds, so a load always uses the values written before it
    * - core held before the command's acknowledge is seen
      - completes with ``apb_pslverr``; the command may or may not have taken effect
-   * - core reset too short to be seen, with a command in flight
-     - the command executes once the core leaves its hold, and completes without error
+   * - core reset, however short, with a command in flight
+     - completes with ``apb_pslverr``; the command takes effect only if it executed before the hold began
    * - load on the same edge as a bin update
      - the load wins, and no update follows for 40 cycles
    * - snapshot on the same edge as a bin update

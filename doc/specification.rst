@@ -244,8 +244,10 @@ Quotients, with the reciprocal R_C = ceil(32768 / C) for C = 1 to 96 (16 bits):
 
 Step, with the mean step k_m and the variance step k_v (each 1 to 8) from the control copy in that cycle:
 
-- dm = (bm - mu[b]) >>> k_m (11-bit signed difference).
-- dv = (be - V[b]) >>> k_v (15-bit signed difference).
+- dm = (bm - mu[b] + 2\ :sup:`k_m - 1`) >>> k_m (12-bit signed sum).
+- dv = (be - V[b] + 2\ :sup:`k_v - 1`) >>> k_v (16-bit signed sum).
+
+The half step added before the shift rounds the step to nearest. With a plain shift every mean would settle up to 2\ :sup:`k` - 1 quarter-LSB below its batch mean (3 LSB at k = 6). With it, a value stops within half a step on either side.
 - en = nz and not freeze and (the load hold count is 0).
 
 Update: mu[b] = mu[b] + dm, V[b] = min(16383, max(1, V[b] + dv)).
@@ -262,7 +264,7 @@ A counter tc counts 0 to 7 and wraps. It is 0 in the first cycle after a core re
 
 Each table version stays on the bus for eight cycles. A tile registers ``table_load`` at its edge (cycle u). At the end of cycle u it writes its slicing copy (thresholds) from the bus, and at the end of cycle u+5 its distance copy (means, inverse variances, factor). Every symbol therefore uses one table version: the thresholds in its slicing cycle c+3, and the means, inverse variances and factor selected in cycle c+8, which travel with the symbol down the pipeline.
 
-The loop from a bin write to the first symbol that uses the new value is: up to 8 cycles to the next snapshot, 8 to the broadcast, 2 to the slicing copy, and the symbol's own stages.
+Squared errors are measured against the table's mean, not the hub's current mean. After a load of a mean far from the samples' level, the variance therefore rises (up to its limit) until the table follows, and then settles. The loop from a bin write to the first symbol that uses the new value is: up to 8 cycles to the next snapshot, 8 to the broadcast, 2 to the slicing copy, and the symbol's own stages.
 
 Pipeline and latency
 ====================
@@ -432,7 +434,7 @@ A command (load of initial values, or snapshot) uses its own four-phase handshak
 
 Core side: a command executes in a cycle in which the synchronized request is 1, the acknowledge is 0 and the core is not held. At the end of that cycle it takes effect and the acknowledge rises. A load writes mu and V from the copy (`Hub`_). A snapshot writes the core snapshot shadow from mu and V. All bins are written on the same edge, so the shadow is coherent. On the edge at which the APB side sees the synchronized acknowledge of a snapshot, it copies the core shadow into the APB shadow, which the ``SNAP`` registers read. Neither shadow has a reset.
 
-A core reset too short for the APB side to see lets a command in flight execute after the core leaves reset, and it then completes without error.
+A command in flight when the core is reset always completes with ``apb_pslverr``. The hold lasts until a copy lands, and the APB side starts that copy only after it has seen the held bit, which also ends the command. A command can still execute in the cycle in which the core reset becomes active, before the hold register is set.
 
 Floorplan and clocking
 ======================
