@@ -70,7 +70,7 @@ Number formats
      - 5-bit signed, -16 to 15
      -
 
-Every right shift of a signed value is arithmetic (rounds towards minus infinity). Products and shifts truncate. Nothing else rounds, except the final LLR scaling.
+Every right shift of a signed value is arithmetic (rounds towards minus infinity). Products and shifts truncate. Only the hub's update step and the final LLR scaling round to nearest, by adding half a step before the shift.
 
 Levels and Gray code
 --------------------
@@ -246,9 +246,9 @@ Step, with the mean step k_m and the variance step k_v (each 1 to 8) from the co
 
 - dm = (bm - mu[b] + 2\ :sup:`k_m - 1`) >>> k_m (12-bit signed sum).
 - dv = (be - V[b] + 2\ :sup:`k_v - 1`) >>> k_v (16-bit signed sum).
+- en = nz and not freeze and (the load hold count is 0).
 
 The half step added before the shift rounds the step to nearest. With a plain shift every mean would settle up to 2\ :sup:`k` - 1 quarter-LSB below its batch mean (3 LSB at k = 6). With it, a value stops within half a step on either side.
-- en = nz and not freeze and (the load hold count is 0).
 
 Update: mu[b] = mu[b] + dm, V[b] = min(16383, max(1, V[b] + dv)).
 
@@ -365,7 +365,7 @@ The tiles' table copies and the snapshot registers have no reset: none of their 
 APB reset
 =========
 
-``presetn`` low resets the APB domain two ``pclk`` cycles later. While it is in reset, ``apb_pready`` is low and no transfer completes. Its registers return to their defaults, any handshake in flight is dropped, and a control copy is requested so that the core follows the defaults once the reset ends. The core keeps running, on its previous copy, until that copy lands. The snapshot shadows keep their contents.
+``presetn`` passes the same synchronizer and two plain flip-flops as ``rst_n``, so it resets the APB domain from the second rising edge of ``pclk`` after it falls, and releases it four edges after it rises. While it is in reset, ``apb_pready`` is low and no transfer completes. Its registers return to their defaults, any handshake in flight is dropped, and a control copy is requested so that the core follows the defaults once the reset ends. The core keeps running, on its previous copy, until that copy lands. The snapshot shadows keep their contents.
 
 APB and clock-domain crossings
 ==============================

@@ -722,8 +722,10 @@ class Apb:
 
     def access(self, psel, penable, pwrite, paddr, pwdata):
         """Response in the current cycle: (pready, pslverr, prdata, data_known, action)."""
-        if self.in_reset() or not (psel and penable):
+        if self.in_reset():
             return 0, 0, 0, True, None
+        if not (psel and penable):
+            return 1, 0, 0, True, None
         if not pwrite:
             mapped, value, known = self.read_value(paddr)
             return 1, int(not mapped), value, known, None
