@@ -49,7 +49,7 @@ Findings on the plan
    * - R7
      - The tile's product and exponent shift in one stage took about 1,155 ps at SS with setup, uncertainty and OCV.
      - serious
-     - The product and the shift are separate stages. The tile has seven arithmetic stages and the latency is 17 cycles.
+     - The product and the shift are separate stages. The tile has seven arithmetic stages. With the extra stages across the L the latency is 19 cycles.
      - the tile's placed timing at SS (runs/)
    * - R8
      - About 1,740 signals cross the cut between tiles 8 and 9, and a 12 um strip gives about 570 usable tracks for the 640-wire chain hop.

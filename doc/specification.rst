@@ -199,7 +199,7 @@ A tile registers stat_out = stat_in + its own contribution once a cycle. Invalid
 Alignment
 ---------
 
-Let port cycle c be the cycle in which a sample is on ``sample_data`` with ``sample_valid`` accepted. Tile t adds the statistics of port cycle c into its chain register at the end of cycle c+10. The western segment output in cycle n therefore holds tile t's symbols of port cycle n - 18 + t (t = 0 to 7), and the eastern segment output holds tile t's symbols of port cycle n - 3 - t (t = 8 to 11).
+Let port cycle c be the cycle in which a sample is on ``sample_data`` with ``sample_valid`` accepted. Tile t adds the statistics of port cycle c into its chain register at the end of cycle c+11. The western segment output in cycle n therefore holds tile t's symbols of port cycle n - 19 + t (t = 0 to 7), and the eastern segment output holds tile t's symbols of port cycle n - 4 - t (t = 8 to 11).
 
 Hub
 ---
@@ -234,7 +234,7 @@ All hub registers below are cleared while the core is held in reset. A phase bit
      - ph = 1 cycles
      - updated value, if enabled
 
-So a batch written at the end of cycle n (ph = 1) holds the chain outputs of cycles n-2 and n-1, which are port cycles n-20 to n-12. Its even bins are divided at the end of n+1, its odd bins at the end of n+2, the step is formed at the end of n+3 and the value is written at the end of n+4. Each bin's update loop (mu to step to mu) is two cycles long, and all bins are written on the same edge.
+So a batch written at the end of cycle n (ph = 1) holds the chain outputs of cycles n-2 and n-1, which are port cycles n-21 to n-13. Its even bins are divided at the end of n+1, its odd bins at the end of n+2, the step is formed at the end of n+3 and the value is written at the end of n+4. Each bin's update loop (mu to step to mu) is two cycles long, and all bins are written on the same edge.
 
 Quotients, with the reciprocal R_C = ceil(32768 / C) for C = 1 to 96 (16 bits):
 
@@ -262,7 +262,7 @@ A counter tc counts 0 to 7 and wraps. It is 0 in the first cycle after a core re
 - At the end of every cycle with tc = 7, the derivation snapshot takes mu, V and the calibration, and the broadcast registers take the table derived from the previous snapshot.
 - ``table_load`` is high in the cycle after each broadcast, except after the first broadcast after a core reset, whose snapshot was taken before any was valid.
 
-Each table version stays on the bus for eight cycles. A tile registers ``table_load`` at its edge (cycle u). At the end of cycle u it writes its slicing copy (thresholds) from the bus, and at the end of cycle u+5 its distance copy (means, inverse variances, factor). Every symbol therefore uses one table version: the thresholds in its slicing cycle c+3, and the means, inverse variances and factor selected in cycle c+8, which travel with the symbol down the pipeline.
+Each table version stays on the bus for eight cycles. A tile registers ``table_load`` at its edge (cycle u). At the end of cycle u it writes its slicing copy (thresholds) from the bus, and at the end of cycle u+5 its distance copy (means, inverse variances, factor). Every symbol therefore uses one table version: the thresholds in its slicing cycle c+4, and the means, inverse variances and factor selected in cycle c+9, which travel with the symbol down the pipeline.
 
 Squared errors are measured against the table's mean, not the hub's current mean. After a load of a mean far from the samples' level, the variance therefore rises (up to its limit) until the table follows, and then settles. The loop from a bin write to the first symbol that uses the new value is: up to 8 cycles to the next snapshot, 8 to the broadcast, 2 to the slicing copy, and the symbol's own stages.
 
@@ -282,72 +282,80 @@ Pipeline and latency
      - sample input register
    * - 2
      - c+1
-     - top, near each tile
+     - top, along each leg
      - distribution register
    * - 3
      - c+2
-     - tile
-     - sample capture
+     - top, near each tile
+     - feed register
    * - 4
      - c+3
      - tile
-     - slicing, per-symbol maps, tile map
+     - sample capture
    * - 5
      - c+4
-     - top, hub
-     - map capture
+     - tile
+     - slicing, per-symbol maps, tile map
    * - 6
      - c+5
      - top, hub
-     - prefix maps P_1 .. P_12
+     - map capture
    * - 7
      - c+6
      - top, hub
-     - state S and entry states
+     - prefix maps P_1 .. P_12
    * - 8
      - c+7
-     - tile
-     - entry capture
+     - top, hub
+     - state S and entry states
    * - 9
      - c+8
      - tile
-     - state resolution, table selection, differences e
+     - entry capture
    * - 10
      - c+9
      - tile
-     - squares q
+     - state resolution, table selection, differences e
    * - 11
      - c+10
      - tile
-     - products P; statistics chain register
+     - squares q
    * - 12
      - c+11
      - tile
-     - exponent shift D
+     - products P; statistics chain register
    * - 13
      - c+12
      - tile
-     - minima and differences R
+     - exponent shift D
    * - 14
      - c+13
      - tile
-     - factor products F
+     - minima and differences R
    * - 15
      - c+14
      - tile
-     - rounding and saturation (tile outputs)
+     - factor products F
    * - 16
      - c+15
-     - top, near each tile group
-     - collection register
+     - tile
+     - rounding and saturation (tile outputs)
    * - 17
      - c+16
+     - top, near each tile
+     - collection register
+   * - 18
+     - c+17
+     - top, along each leg
+     - gather register
+   * - 19
+     - c+18
      - top, north end
      - output register
 
-A sample accepted in port cycle c leaves with ``llr_valid`` high in cycle c+17. The latency is 17 cycles against the limit of 24. The throughput is 48 symbols in every cycle in which ``sample_valid`` is accepted. There is no backpressure.
+A sample accepted in port cycle c leaves with ``llr_valid`` high in cycle c+19. The latency is 19 cycles against the limit of 24. Two register stages carry the samples from the west end to the tiles, and two carry the LLRs from the tiles to the north end, because the trips across the L are up to about 1.4 mm (`Floorplan and clocking`_). The throughput is 48 symbols in every cycle in which ``sample_valid`` is accepted. There is no backpressure.
 
-The valid bit of a cycle travels with it. The tile's map carries it as ``map_valid``, the top's state loop takes the AND of the twelve ``map_valid`` bits, the tiles take ``entry_valid`` as the valid bit of stages 8 to 15, and ``llr_valid`` is the AND of the twelve collected tile ``llr_valid`` bits.
+The valid bit of a cycle travels with it. The tile's map carries it as ``map_valid``, the top's state loop takes the AND of the twelve ``map_valid`` bits, the tiles take ``entry_valid`` as the valid bit of stages 9 to 16, and ``llr_valid`` is the AND of the twelve collected tile ``llr_valid`` bits.
 
 Core reset and start-up
 =======================

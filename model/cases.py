@@ -448,7 +448,7 @@ def check_workload(run):
     first = valid.index(1)
     assert sum(valid) >= 1200 and all(valid[first:first + 1200])
     sent = run.sample_valid()
-    assert sent.index(1) + 17 == first and not any(sent[first - 17 - 24:first - 17])
+    assert sent.index(1) + m.LATENCY == first and not any(sent[first - m.LATENCY - 24:first - m.LATENCY])
     updates = [c for c, means, variances in run.top.core.history if c > run.traffic_start]
     assert len(updates) > 100
 
@@ -473,8 +473,8 @@ def check_bubbles(run):
     run.idle = idle
     valid = run.llr_valid()
     accepted = run.sample_valid()
-    for k in range(run.traffic_start, len(valid) - 17):
-        assert valid[k + 17] == accepted[k]
+    for k in range(run.traffic_start, len(valid) - m.LATENCY):
+        assert valid[k + m.LATENCY] == accepted[k]
 
 
 def core_reset(run):

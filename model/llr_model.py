@@ -12,6 +12,7 @@ VAR_MIN, VAR_MAX = 1, 16383
 LLR_MIN, LLR_MAX = -16, 15
 SQERR_MAX = 16383
 LOAD_HOLD_CYCLES = 40
+LATENCY = 19
 REFRESH_CYCLES = 8
 
 ADDR_CONTROL = 0x000
@@ -301,6 +302,7 @@ class Core:
         # pipeline stages, (valid, payload)
         self.input_reg = (0, None)
         self.distribution = (0, None)
+        self.feed = (0, None)
         self.capture = (0, None)
         self.sliced = (0, None)
         self.wait = [None, None, None]
@@ -317,6 +319,7 @@ class Core:
         self.factor = (0, None)
         self.rounded = (0, None)
         self.collection = (0, None)
+        self.gather = (0, None)
         self.output = (0, None)
 
         # tile table copies, shared by the twelve identical tiles
@@ -427,17 +430,19 @@ class Core:
         if hold:
             next_input = (0, None)
             next_distribution = (0, None)
+            next_feed = (0, None)
         else:
             accepted = sample_valid & self.accept
             next_input = (accepted, tuple(samples) if accepted else None)
             next_distribution = self.input_reg
+            next_feed = self.distribution
 
         # tile front: capture, slicing, wait line
         if tile_reset:
             next_capture = (0, None)
             next_sliced = (0, None)
         else:
-            next_capture = self.distribution
+            next_capture = self.feed
             valid, samples_in = self.capture
             if valid:
                 maps, tile_maps = tile_slice(samples_in, self.slicing_copy)
@@ -506,10 +511,12 @@ class Core:
         # collection and output
         if hold:
             next_collection = (0, None)
+            next_gather = (0, None)
             next_output = (0, None)
         else:
             next_collection = self.rounded
-            next_output = self.collection
+            next_gather = self.collection
+            next_output = self.gather
 
         # tile table copies
         if tile_reset:
@@ -605,7 +612,7 @@ class Core:
         self.control, self.shadow = next_control, next_shadow
         self.hold, self.landed = next_hold, next_landed
         self.tile_rst_top, self.tile_rst_edge = next_tile_rst_top, next_tile_rst_edge
-        self.input_reg, self.distribution = next_input, next_distribution
+        self.input_reg, self.distribution, self.feed = next_input, next_distribution, next_feed
         self.capture, self.sliced, self.wait = next_capture, next_sliced, next_wait
         self.map_capture, self.prefix = next_map_capture, next_prefix
         self.state, self.entry = next_state, next_entry
@@ -613,7 +620,7 @@ class Core:
         self.square, self.product, self.shift = next_square, next_product, next_shift
         self.minima, self.factor, self.rounded = next_minima, next_factor, next_rounded
         self.chain = next_chain
-        self.collection, self.output = next_collection, next_output
+        self.collection, self.gather, self.output = next_collection, next_gather, next_output
         self.tile_load, self.tile_load_delay = next_tile_load, next_tile_load_delay
         self.slicing_copy, self.distance_copy = next_slicing_copy, next_distance_copy
         self.seg, self.acc, self.batch = next_seg, next_acc, next_batch

@@ -111,14 +111,14 @@ def test_pipeline_against_reference():
     accepted = [k for k, word in enumerate(run.core_in) if (word >> 384) & 1]
     outputs = [k for k, (known, valid, payload) in enumerate(run.core_out) if valid]
     assert len(accepted) > 200
-    assert outputs == [k + 17 for k in accepted if k + 17 < len(run.core_out)]
+    assert outputs == [k + m.LATENCY for k in accepted if k + m.LATENCY < len(run.core_out)]
     state = 0
     llrs = set()
     for k in accepted[:len(outputs)]:
         word = run.core_in[k]
         samples = [m.to_signed(word >> (8 * i), 8) for i in range(m.SYMBOLS)]
         expected, state = reference_llrs(samples, state, table)
-        assert run.core_out[k + 17][2] == expected
+        assert run.core_out[k + m.LATENCY][2] == expected
         llrs.update(llr for level, llr1, llr0 in expected for llr in (llr1, llr0))
     assert llrs == set(range(-16, 16))
     assert all(known for known, valid, payload in run.core_out[4:])
@@ -148,9 +148,9 @@ def test_update_timing():
     core.edge = logged_edge
     run.run()
     c = run.start
-    batch = next(n for n in range(c + 12, c + 14) if phases[n] == 1)
+    batch = next(n for n in range(c + 13, c + 15) if phases[n] == 1)
     counts = [(n, count) for n, count in batches if count]
-    assert counts[0] == (batch, 8 if batch == c + 12 else 16)
+    assert counts[0] == (batch, 8 if batch == c + 13 else 16)
     assert sum(count for n, count in counts) == m.SYMBOLS
     updates = [cycle for cycle, means, variances in core.history if cycle > c]
     assert updates[0] == batch + 4
