@@ -1,0 +1,41 @@
+module top_ingress (
+  input  logic                clk,
+  input  logic                core_held,
+  input  logic                sample_ready,
+  input  logic                sample_valid,
+  input  logic [383:0]        sample_data,
+  output logic [11:0]         tile_sample_valid,
+  output logic [11:0][31:0]   tile_sample_data
+);
+
+  logic          input_valid;
+  logic [383:0]  input_data;
+
+  // stage 1, input register at the west end
+  always_ff @(posedge clk) begin
+    input_valid <= sample_valid & sample_ready;
+    input_data <= sample_data;
+  end
+
+  // stages 2 and 3, distribution along the leg and feed near the tile
+  for (genvar t = 0; t < 12; t++) begin : g_tile
+    logic        distribution_valid;
+    logic [31:0] distribution_data;
+    logic        feed_valid;
+    logic [31:0] feed_data;
+
+    always_ff @(posedge clk) begin
+      distribution_valid <= input_valid & ~core_held;
+      distribution_data <= input_data[32*t +: 32];
+    end
+
+    always_ff @(posedge clk) begin
+      feed_valid <= distribution_valid & ~core_held;
+      feed_data <= distribution_data;
+    end
+
+    assign tile_sample_valid[t] = feed_valid;
+    assign tile_sample_data[t] = feed_data;
+  end
+
+endmodule

@@ -1,0 +1,311 @@
+module top_stats (
+  input  logic          clk,
+  input  logic          core_held,
+  input  logic          test_mode,
+
+  // chain segment outputs, tile 7 (west) and tile 8 (east)
+  input  logic [95:0]   west_count,
+  input  logic [223:0]  west_sum,
+  input  logic [319:0]  west_sqerr,
+  input  logic [95:0]   east_count,
+  input  logic [223:0]  east_sum,
+  input  logic [319:0]  east_sqerr,
+
+  // core control copy
+  input  logic          freeze,
+  input  logic [3:0]    mean_step,
+  input  logic [3:0]    var_step,
+  input  logic [159:0]  init_mean,
+  input  logic [223:0]  init_var,
+
+  input  logic          load,
+  input  logic          release_hold,
+  input  logic          snapshot,
+
+  output logic [159:0]  mean,
+  output logic [223:0]  variance,
+  output logic [159:0]  shadow_mean,
+  output logic [223:0]  shadow_var
+);
+
+  // R_C = ceil(32768 / C) for C = 1 to 96
+  function automatic logic [2047:0] reciprocal_table();
+    reciprocal_table = '0;
+    for (int count = 1; count <= 96; count++) begin
+      reciprocal_table[16*count +: 16] = 16'((32768 + count - 1) / count);
+    end
+  endfunction
+
+  localparam logic [2047:0] RECIPROCAL_TABLE = reciprocal_table();
+
+  logic        phase;
+  logic [5:0]  load_hold;
+  logic        step_allowed;
+  logic [11:0] mean_half_step;
+  logic [15:0] var_half_step;
+  logic        initialize;
+
+  logic [15:0][6:0]   total_count;
+  logic [15:0][15:0]  total_sum;
+  logic [15:0][21:0]  total_sqerr;
+  logic [15:0][19:0]  quotient_mean;
+  logic [15:0][22:0]  quotient_error;
+  logic [15:0]        quotient_nonzero;
+
+  logic        shadow_clk;
+
+  // phase ph, 0 in the first cycle after the hold
+  always_ff @(posedge clk) begin
+    if (core_held) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // load hold count
+  always_ff @(posedge clk) begin
+    if (core_held) begin
+      load_hold <= 6'd0;
+    end else if (load) begin
+      load_hold <= 6'd40;
+    end else if (load_hold != 6'd0) begin
+      load_hold <= load_hold - 6'd1;
+    end
+  end
+
+  assign step_allowed = ~freeze & (load_hold == 6'd0);
+
+  // half a step, added before the shift to round to nearest
+  assign mean_half_step = 12'd1 << (mean_step - 4'd1);
+  assign var_half_step = 16'd1 << (var_step - 4'd1);
+  assign initialize = load | release_hold;
+
+  // segment sums and two-cycle accumulation
+  for (genvar b = 0; b < 16; b++) begin : g_segment
+    logic [6:0]   seg_count;
+    logic [14:0]  seg_sum;
+    logic [20:0]  seg_sqerr;
+    logic [6:0]   acc_count;
+    logic [14:0]  acc_sum;
+    logic [20:0]  acc_sqerr;
+
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        seg_count <= 7'd0;
+      end else begin
+        seg_count <= {1'b0, west_count[6*b +: 6]} + {1'b0, east_count[6*b +: 6]};
+      end
+    end
+
+    // sums and errors are not cleared, since a bin with a zero count is never used
+    always_ff @(posedge clk) begin
+      seg_sum <= {west_sum[14*b+13], west_sum[14*b +: 14]} + {east_sum[14*b+13], east_sum[14*b +: 14]};
+      seg_sqerr <= {1'b0, west_sqerr[20*b +: 20]} + {1'b0, east_sqerr[20*b +: 20]};
+    end
+
+    // acc is read only in ph = 1 cycles, so it takes seg in every cycle
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        acc_count <= 7'd0;
+      end else begin
+        acc_count <= seg_count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      acc_sum <= seg_sum;
+      acc_sqerr <= seg_sqerr;
+    end
+
+    assign total_count[b] = acc_count + seg_count;
+    assign total_sum[b] = {acc_sum[14], acc_sum} + {seg_sum[14], seg_sum};
+    assign total_sqerr[b] = {1'b0, acc_sqerr} + {1'b0, seg_sqerr};
+  end
+
+  // dividers, even bin in ph = 0 cycles and odd bin in ph = 1 cycles
+  for (genvar i = 0; i < 8; i++) begin : g_divider
+    logic [6:0]         odd_count;
+    logic [15:0]        odd_sum;
+    logic [21:0]        odd_sqerr;
+    logic [6:0]         count;
+    logic [15:0]        sum_next;
+    logic [21:0]        sqerr_next;
+    logic signed [15:0] sum;
+    logic [21:0]        sqerr;
+    logic [15:0]        reciprocal;
+    logic               nonzero;
+    logic signed [32:0] mean_product;
+    logic [37:0]        error_product;
+    logic [19:0]        result_mean;
+    logic [22:0]        result_error;
+    logic               result_nonzero;
+    logic [19:0]        even_mean;
+    logic [22:0]        even_error;
+    logic               even_nonzero;
+
+    // batch of the odd bin, read only in ph = 0 cycles; the even bin's batch goes straight into the divider
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        odd_count <= 7'd0;
+      end else begin
+        odd_count <= total_count[2*i+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      odd_sum <= total_sum[2*i+1];
+      odd_sqerr <= total_sqerr[2*i+1];
+    end
+
+    // the reciprocal is looked up in the cycle that writes the batch, to keep it off the product's path
+    assign count = phase ? total_count[2*i] : odd_count;
+    assign sum_next = phase ? total_sum[2*i] : odd_sum;
+    assign sqerr_next = phase ? total_sqerr[2*i] : odd_sqerr;
+
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        nonzero <= 1'b0;
+      end else begin
+        nonzero <= count != 7'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sum <= sum_next;
+      sqerr <= sqerr_next;
+      reciprocal <= RECIPROCAL_TABLE[16*count +: 16];
+    end
+
+    assign mean_product = sum * $signed({1'b0, reciprocal});
+    assign error_product = sqerr * reciprocal;
+
+    // quotients, kept unsaturated so that the clamps sit in the step cycle; every result is
+    // registered, which holds the odd bin's quotient, and the even bin's moves on one cycle later
+    // so that no enable sits on the product's path
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        result_nonzero <= 1'b0;
+      end else begin
+        result_nonzero <= nonzero;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_mean <= 20'(mean_product >>> 13);
+      result_error <= 23'(error_product >> 15);
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_held) begin
+        even_nonzero <= 1'b0;
+      end else if (phase) begin
+        even_nonzero <= result_nonzero;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (phase) begin
+        even_mean <= result_mean;
+        even_error <= result_error;
+      end
+    end
+
+    assign quotient_mean[2*i] = even_mean;
+    assign quotient_error[2*i] = even_error;
+    assign quotient_nonzero[2*i] = even_nonzero;
+    assign quotient_mean[2*i+1] = result_mean;
+    assign quotient_error[2*i+1] = result_error;
+    assign quotient_nonzero[2*i+1] = result_nonzero;
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_bin
+    logic signed [19:0]  quotient;
+    logic signed [9:0]   batch_mean;
+    logic [13:0]         batch_error;
+    logic signed [11:0]  mean_diff;
+    logic signed [15:0]  var_diff;
+    logic signed [11:0]  mean_delta;
+    logic signed [15:0]  var_delta;
+    logic                step_enable;
+    logic signed [9:0]   mu;
+    logic [13:0]         var_q;
+    logic [9:0]          mu_next;
+    logic signed [16:0]  var_sum;
+    logic [13:0]         var_next;
+
+    // clamps of the quotients
+    assign quotient = quotient_mean[b];
+
+    always_comb begin
+      if (quotient > 20'sd511) begin
+        batch_mean = 10'sd511;
+      end else if (quotient < -20'sd512) begin
+        batch_mean = -10'sd512;
+      end else begin
+        batch_mean = quotient[9:0];
+      end
+    end
+
+    assign batch_error = (quotient_error[b] > 23'd16383) ? 14'd16383 : quotient_error[b][13:0];
+
+    // step
+    assign mean_diff = {{2{batch_mean[9]}}, batch_mean} - {{2{mu[9]}}, mu} + mean_half_step;
+    assign var_diff = {2'b00, batch_error} - {2'b00, var_q} + var_half_step;
+
+    // the step is read only in ph = 1 cycles, so it is formed in every cycle
+    always_ff @(posedge clk) begin
+      if (core_held || load) begin
+        step_enable <= 1'b0;
+      end else begin
+        step_enable <= quotient_nonzero[b] & step_allowed;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mean_delta <= mean_diff >>> mean_step;
+      var_delta <= var_diff >>> var_step;
+    end
+
+    // update with clamps
+    assign mu_next = 10'({{2{mu[9]}}, mu} + mean_delta);
+    assign var_sum = {3'b000, var_q} + {var_delta[15], var_delta};
+
+    always_comb begin
+      if (var_sum < 17'sd1) begin
+        var_next = 14'd1;
+      end else if (var_sum > 17'sd16383) begin
+        var_next = 14'd16383;
+      end else begin
+        var_next = var_sum[13:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (initialize) begin
+        mu <= init_mean[10*b +: 10];
+        var_q <= init_var[14*b +: 14];
+      end else if (phase && step_enable) begin
+        mu <= mu_next;
+        var_q <= var_next;
+      end
+    end
+
+    assign mean[10*b +: 10] = mu;
+    assign variance[14*b +: 14] = var_q;
+  end
+
+  // core snapshot shadow, no reset
+  clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (snapshot),
+    .test_mode (test_mode),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_mean <= mean;
+    shadow_var <= variance;
+  end
+
+endmodule

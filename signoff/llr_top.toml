@@ -1,0 +1,61 @@
+include = "signoff/llr_top.limits.toml"
+design = "designs/llr_top.json"
+
+[files]
+synth = "build/llr_top/1_synth.v"
+odb = "build/llr_top/6_final.odb"
+gds = "build/llr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/llr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/llr_top.shift.sdc"]
+
+[[macro]]
+name = "llr_tile"
+lef = "build/llr_tile/llr_tile.lef"
+gds = "build/llr_tile/6_final.gds"
+lib = { SS = "build/llr_tile/llr_tile_SS.lib", TT = "build/llr_tile/llr_tile_TT.lib", FF = "build/llr_tile/llr_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by location after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "APB reset pin, asserted asynchronously and released through the APB reset synchronizer"
+
+# requests, pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb*copy_request*", "u_apb*command_request*"]
+reason = "copy and command requests are single flops in the APB domain, each into a two-flop synchronizer in the core domain"
+
+# acknowledges and status, clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control*copy_ack*", "u_control*command_ack*", "u_control*core_reset_n*", "u_control*core_held*"]
+reason = "copy and command acknowledges, the core reset and the hold register are single flops in the core domain, each into a two-flop synchronizer in the APB domain"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*control_*", "u_apb*g_init*", "u_apb*command_code*"]
+reason = "control values and the command code are held while the request is high, and the core takes them on an enable that follows its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stats*shadow*"]
+reason = "the core snapshot shadow is held after a snapshot, and the APB shadow takes it on the synchronized command acknowledge"
