@@ -67,7 +67,8 @@
       "+test=freeze_load",
       "+test=extremes",
       "+test=converge",
-      "+test=apb_access"
+      "+test=apb_access",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

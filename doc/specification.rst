@@ -447,9 +447,65 @@ A command in flight when the core is reset always completes with ``apb_pslverr``
 Floorplan and clocking
 ======================
 
-To be completed from the first placement (outline, hub, strips, track budget, pins per edge, power grid, clock trunk).
+Tile
+----
+
+The tile's core is sized from its synthesized cell area (scan flip-flops included) at a starting utilization of 58%, on the row and track grid. The first count gives a core of 99.8 x 101.5 um in a die of 102.0 x 103.7 um. The statistics chain pins (640 on each side) are on M4, stat_in on the west edge and stat_out on the east edge, in the same bin and bit order, so that each hop runs straight across a channel. At two M4 tracks a pin they take about 61 um of each edge. All 587 other pins are on M5 on the south edge, grouped by function. No pin is on the north edge.
+
+Inside the tile a placement script fixes the symbol-pipeline registers in four bit-sliced columns, one for each symbol, in symbol order from west to east and bit order from south to north, and the chain registers in columns along the east edge in pin order. It takes the slots from the register names and writes the slot map. A second script checks after routing that every such register is at its slot.
+
+The tile's grid has M1 and M2 rails and M3 to M5 straps, with its supply pins on M5. Signals use M1 to M5.
+
+Tile port budgets
+-----------------
+
+Every tile port is registered at one end, so each budget is the share of the cycle that the top's route takes. The tile is timed with these delays outside it, counted from the mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - max delay outside the tile (ps)
+     - route
+   * - ``sample_*``
+     - 400
+     - from the feed register in the strip below the tile
+   * - ``entry_*``
+     - 600
+     - from the hub's state loop, up to about 800 um
+   * - ``table_*``
+     - 600
+     - from the hub's broadcast registers, up to about 800 um
+   * - ``map_*`` (output)
+     - 600
+     - to the hub's map capture, up to about 800 um
+   * - ``llr_*`` (output)
+     - 500
+     - to the collection register in the strip
+   * - ``stat_in_*``
+     - 200
+     - from the previous tile's chain register across one channel
+   * - ``stat_out_*`` (output)
+     - 650
+     - across one channel and through the next tile's chain adder
+   * - ``rst_n``
+     - 500
+     - from the top's tile reset register
+
+Top
+---
+
+The outline is an L. The lane's ADC and clocking macro owns the north-west notch, and no pin faces it. Tiles 0 to 7 stand in R0 along the southern leg from west to east, with channels of at most 12 um. The hub takes the corner, and tiles 8 to 11 stand above it in the eastern leg, tile 8 lowest, in MY, R0, MY and R0, so that each chain hop runs straight down one side strip from one edge to the same edge of the tile below. A strip along the south edge of the southern leg and one on each side of the eastern leg carry the top's pipeline registers and repeaters. The strips are sized by a track budget for each cut: signals crossing the cut against the usable tracks (70% of those left after the straps). Over a tile only M6 and M7 are free.
+
+The worst cut of the southern leg (between tile 7 and the hub) carries about 1,170 signals: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carries about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures is about 930 x 512 um.
+
+Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge.
+
+The top's rows have M1 and M2 rails. M6 straps run over the tiles and join the tiles' M5 supply pins, M7 straps run over the whole L, and an M8 and M9 mesh stands for the chip's grid. The drop limit of 3% is shared as 0.5% in the tile, measured from its M5 supply pins, and 2.5% in the top, measured from source points along the M9 straps under each bump (bumps of 16 um on a 50 um pitch for each rail).
+
+The ``clk`` pin is on the south edge near the corner. The top builds a trunk along the L to the twelve tile clock pins and the hub, balanced against each tile's insertion delay from its Liberty. Each tile builds its own tree. Port budgets count from the mean clock arrival at the port registers. The insertion delay from the ``clk`` pin to those registers is reported at each corner and stated in the integration notes, so that the chip can balance the equalizer's and the decoder's clocks to it.
 
 Size
 ====
 
-To be completed from the first synthesis count.
+The cells were counted at the first synthesis of the whole design (ASAP7, scan flip-flops not yet swapped in). The tile is the sizing unit: CANDIDATES = 3 gives about 46,000 cells and CANDIDATES = 4 about 52,000, so 3 is the setting nearest the estimate of 27,000. The top has about 53,000 cells of its own, of which the statistics hub takes about 41,000: its eight shared dividers multiply 16-bit and 22-bit sums by a 16-bit reciprocal. The whole block is therefore about 12 x 46,000 + 53,000 = 605,000 cells, against the estimate of 342,000. The counts by unit are in the run records.

@@ -785,6 +785,43 @@ def check_apb_access(run):
     assert all(r.known and not r.error for r in run.snap)
 
 
+class UniformSource:
+    """Every sample value alike, so that every threshold, state and rounding boundary is met."""
+
+    def __init__(self, rng):
+        self.rng = rng
+
+    def cycle(self):
+        return [self.rng.randrange(-128, 128) for k in range(m.SYMBOLS)]
+
+
+def sweep(run):
+    inits = [(b, int(bin_level(b)), 2000 + 700 * (b % 5)) for b in (6, 11, 12)]
+    # a positive mean below level 2 makes the sign bits of the lower candidates matter
+    inits.append((5, 40, 1500))
+    yield from configure(run, control=(0, 2, 2), scale=37, inits=inits, load=True)
+    yield from wait_ready(run)
+    start = yield Traffic(Stream(UniformSource(run.rng)), delay=24)
+    yield wait_core(start + 250)
+    run.first = yield from snapshot(run, (0, 3, 6, 9, 12, 15))
+    result = yield Write(m.ADDR_LLR_SCALE, 5)
+    assert not result.error
+    yield wait_core(start + 520)
+    result = yield Write(m.ADDR_LLR_SCALE, 170)
+    assert not result.error
+    yield wait_core(start + 700)
+    run.second = yield from snapshot(run, (1, 4, 7, 10, 13, 14))
+    yield Traffic(Stream(None, pattern=lambda offset: 0))
+    yield wait_core(run.core_now + 30)
+
+
+def check_sweep(run):
+    llrs = [llr for known, valid, payload in run.core_out if payload for d, a, b in payload for llr in (a, b)]
+    inside = sum(1 for llr in llrs if -16 < llr < 15)
+    assert inside > len(llrs) // 4, f"{run.name}: too few unsaturated LLRs ({inside} of {len(llrs)})"
+    assert run.first and run.second
+
+
 CASES = [
     ("workload", workload, check_workload),
     ("bubbles", bubbles, check_bubbles),
@@ -796,6 +833,7 @@ CASES = [
     ("extremes", extremes, check_extremes),
     ("converge", converge, check_converge),
     ("apb_access", apb_access, check_apb_access),
+    ("sweep", sweep, check_sweep),
 ]
 
 
