@@ -368,7 +368,7 @@ The core reset is the output of the second plain flip-flop after the reset synch
 
 When the copy lands (its capture edge at the end of cycle x, with the core reset inactive), the hold register clears at the end of cycle x+1, and mu and V of every bin are written from the initial values of the copy on that edge. Call the first cycle after the hold r0. The first broadcast with ``table_load`` is at the end of r0+15 (``table_load`` high in r0+16), derived from the initial values. ``sample_valid`` is accepted from cycle r0+17 on, so no symbol is ever sliced or measured with a table that was not derived from the copied initial values. Until then, bins see no statistics, so no update takes place.
 
-The tiles' table copies and the snapshot registers have no reset: none of their values reaches an output before it is written.
+The tiles' table copies, the derivation snapshot and the core's control copy have no reset: none of their values reaches an output before it is written. Every clock gate's enable includes its domain's reset, except the gates of the two snapshot shadows, whose contents must survive a reset of either domain.
 
 APB reset
 =========

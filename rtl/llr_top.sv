@@ -54,7 +54,6 @@ module llr_top (
   logic [159:0]  shadow_mean;
   logic [223:0]  shadow_var;
 
-  logic [2:0]    refresh_count;
   logic          refresh;
   logic [119:0]  derived_threshold;
   logic [159:0]  derived_mean;
@@ -190,7 +189,6 @@ module llr_top (
     .clk                (clk),
     .core_reset         (core_reset),
     .test_mode          (test_mode),
-    .refresh_count      (refresh_count),
     .refresh            (refresh),
     .mean               (mean),
     .variance           (variance),
@@ -210,7 +208,6 @@ module llr_top (
     .derived_mean       (derived_mean),
     .derived_inv_var    (derived_inv_var),
     .derived_llr_factor (derived_llr_factor),
-    .refresh_count      (refresh_count),
     .refresh            (refresh),
     .table_load         (table_load),
     .table_threshold    (table_threshold),

@@ -7,7 +7,6 @@ module top_broadcast (
   input  logic [159:0]  derived_mean,
   input  logic [191:0]  derived_inv_var,
   input  logic [7:0]    derived_llr_factor,
-  output logic [2:0]    refresh_count,
   output logic          refresh,
   output logic          table_load,
   output logic [119:0]  table_threshold,
@@ -16,20 +15,21 @@ module top_broadcast (
   output logic [7:0]    table_llr_factor
 );
 
-  logic  broadcast_seen;
-  logic  broadcast_enable;
-  logic  broadcast_clk;
+  logic [2:0]  refresh_count;
+  logic        broadcast_seen;
+  logic        broadcast_enable;
+  logic        broadcast_clk;
 
-  // refresh counter tc
+  // refresh counter tc, with refresh high when tc = 7
   always_ff @(posedge clk) begin
     if (core_held) begin
       refresh_count <= 3'd0;
+      refresh <= 1'b0;
     end else begin
       refresh_count <= refresh_count + 3'd1;
+      refresh <= refresh_count == 3'd6;
     end
   end
-
-  assign refresh = refresh_count == 3'd7;
 
   // the first broadcast after a hold carries a table derived before it
   always_ff @(posedge clk) begin

@@ -2,7 +2,6 @@ module top_derive (
   input  logic          clk,
   input  logic          core_reset,
   input  logic          test_mode,
-  input  logic [2:0]    refresh_count,
   input  logic          refresh,
   input  logic [159:0]  mean,
   input  logic [223:0]  variance,
@@ -27,7 +26,8 @@ module top_derive (
   logic              snapshot_enable;
   logic              snapshot_clk;
   logic [159:0]      snapshot_mean;
-  logic [223:0]      snapshot_var;
+  logic [195:0]      snapshot_var;
+  logic [27:0]       next_pair;
   logic [7:0]        snapshot_llr_factor;
   logic [23:0]       unit_pair;
   logic [6:0][23:0]  inverse_pipe;
@@ -44,8 +44,16 @@ module top_derive (
 
   always_ff @(posedge snapshot_clk) begin
     snapshot_mean <= mean;
-    snapshot_var <= variance;
     snapshot_llr_factor <= llr_scale;
+  end
+
+  // variances of pairs 1 to 7, shifted down one pair a cycle so that pair tc+1 is at the bottom
+  always_ff @(posedge clk) begin
+    if (refresh) begin
+      snapshot_var <= variance[223:28];
+    end else begin
+      snapshot_var <= {28'd0, snapshot_var[195:28]};
+    end
   end
 
   // thresholds, midpoints of adjacent means
@@ -62,28 +70,38 @@ module top_derive (
     end
   end
 
-  // two reciprocal units, bins 2tc and 2tc+1
+  // two reciprocal units of two stages, bins 2tc and 2tc+1 in the second; pair 0 enters the first
+  // stage from the live variances in the cycle that takes the snapshot, as they are the same values
+  assign next_pair = refresh ? variance[27:0] : snapshot_var[27:0];
+
   for (genvar u = 0; u < 2; u++) begin : g_unit
     logic [13:0] bin_var;
+    logic [3:0]  exponent_next;
+    logic [6:0]  mantissa_index_next;
     logic [3:0]  exponent;
-    logic [13:0] normalized;
-    logic [7:0]  mantissa;
+    logic [6:0]  mantissa_index;
 
-    assign bin_var = snapshot_var[14*(2*refresh_count+u) +: 14];
+    assign bin_var = next_pair[14*u +: 14];
 
-    // leading one
+    // leading one and normalization, ORed over the bits as only one of them leads
     always_comb begin
-      exponent = 4'd0;
-      for (int i = 1; i < 14; i++) begin
-        if (bin_var[i]) begin
-          exponent = 4'(i);
+      exponent_next = 4'd0;
+      mantissa_index_next = 7'd0;
+      for (int i = 0; i < 14; i++) begin
+        if (bin_var[i] && (bin_var >> (i + 1)) == 14'd0) begin
+          exponent_next = exponent_next | 4'(i);
+          mantissa_index_next = mantissa_index_next | 7'((bin_var << (13 - i)) >> 6);
         end
       end
     end
 
-    assign normalized = bin_var << (4'd13 - exponent);
-    assign mantissa = MANTISSA_TABLE[8*normalized[12:6] +: 8];
-    assign unit_pair[12*u +: 12] = {exponent, mantissa};
+    always_ff @(posedge clk) begin
+      exponent <= exponent_next;
+      mantissa_index <= mantissa_index_next;
+    end
+
+    // reciprocal of the mantissa
+    assign unit_pair[12*u +: 12] = {exponent, MANTISSA_TABLE[8*mantissa_index +: 8]};
   end
 
   // pair i reaches inverse_pipe[i] at tc = 7, when the last pair comes straight from the units

@@ -41,8 +41,8 @@ module top_stats (
   logic        phase;
   logic [5:0]  load_hold;
   logic        step_allowed;
-  logic [11:0] mean_half_step;
-  logic [15:0] var_half_step;
+  logic [2:0]  mean_shift;
+  logic [2:0]  var_shift;
   logic        initialize;
 
   logic [15:0][6:0]   total_count;
@@ -75,11 +75,12 @@ module top_stats (
   end
 
   assign step_allowed = ~freeze & (load_hold == 6'd0);
-
-  // half a step, added before the shift to round to nearest
-  assign mean_half_step = 12'd1 << (mean_step - 4'd1);
-  assign var_half_step = 16'd1 << (var_step - 4'd1);
   assign initialize = load | release_hold;
+
+  // for k = 1 to 8, the rounded step (x + 2^(k-1)) >>> k is formed as ((x >>> (k-1)) + 1) >>> 1,
+  // an incrementer and a three-stage shifter in place of a third adder input
+  assign mean_shift = 3'(mean_step - 4'd1);
+  assign var_shift = 3'(var_step - 4'd1);
 
   // segment sums and two-cycle accumulation
   for (genvar b = 0; b < 16; b++) begin : g_segment
@@ -104,7 +105,7 @@ module top_stats (
       seg_sqerr <= {1'b0, west_sqerr[20*b +: 20]} + {1'b0, east_sqerr[20*b +: 20]};
     end
 
-    // acc is read only in ph = 1 cycles, so it takes seg in every cycle
+    // acc is written every cycle, as only ph = 1 cycles read it
     always_ff @(posedge clk) begin
       if (core_held) begin
         acc_count <= 7'd0;
@@ -134,6 +135,7 @@ module top_stats (
     logic signed [15:0] sum;
     logic [21:0]        sqerr;
     logic [15:0]        reciprocal;
+    logic signed [16:0] reciprocal_signed;
     logic               nonzero;
     logic signed [32:0] mean_product;
     logic [37:0]        error_product;
@@ -177,12 +179,12 @@ module top_stats (
       reciprocal <= RECIPROCAL_TABLE[16*count +: 16];
     end
 
-    assign mean_product = sum * $signed({1'b0, reciprocal});
+    assign reciprocal_signed = {1'b0, reciprocal};
+    assign mean_product = sum * reciprocal_signed;
     assign error_product = sqerr * reciprocal;
 
-    // quotients, kept unsaturated so that the clamps sit in the step cycle; every result is
-    // registered, which holds the odd bin's quotient, and the even bin's moves on one cycle later
-    // so that no enable sits on the product's path
+    // quotients, unclamped; the even bin's result moves on at ph = 1, keeping the enable off the
+    // product's path
     always_ff @(posedge clk) begin
       if (core_held) begin
         result_nonzero <= 1'b0;
@@ -223,10 +225,14 @@ module top_stats (
     logic signed [19:0]  quotient;
     logic signed [9:0]   batch_mean;
     logic [13:0]         batch_error;
-    logic signed [11:0]  mean_diff;
-    logic signed [15:0]  var_diff;
-    logic signed [11:0]  mean_delta;
-    logic signed [15:0]  var_delta;
+    logic signed [10:0]  mean_diff;
+    logic signed [14:0]  var_diff;
+    logic signed [10:0]  mean_scaled;
+    logic signed [14:0]  var_scaled;
+    logic signed [11:0]  mean_rounded;
+    logic signed [15:0]  var_rounded;
+    logic signed [10:0]  mean_delta;
+    logic signed [14:0]  var_delta;
     logic                step_enable;
     logic signed [9:0]   mu;
     logic [13:0]         var_q;
@@ -250,10 +256,14 @@ module top_stats (
     assign batch_error = (quotient_error[b] > 23'd16383) ? 14'd16383 : quotient_error[b][13:0];
 
     // step
-    assign mean_diff = {{2{batch_mean[9]}}, batch_mean} - {{2{mu[9]}}, mu} + mean_half_step;
-    assign var_diff = {2'b00, batch_error} - {2'b00, var_q} + var_half_step;
+    assign mean_diff = {batch_mean[9], batch_mean} - {mu[9], mu};
+    assign var_diff = {1'b0, batch_error} - {1'b0, var_q};
+    assign mean_scaled = mean_diff >>> mean_shift;
+    assign var_scaled = var_diff >>> var_shift;
+    assign mean_rounded = {mean_scaled[10], mean_scaled} + 12'sd1;
+    assign var_rounded = {var_scaled[14], var_scaled} + 16'sd1;
 
-    // the step is read only in ph = 1 cycles, so it is formed in every cycle
+    // the step is formed every cycle, as only ph = 1 cycles read it
     always_ff @(posedge clk) begin
       if (core_held || load) begin
         step_enable <= 1'b0;
@@ -263,13 +273,13 @@ module top_stats (
     end
 
     always_ff @(posedge clk) begin
-      mean_delta <= mean_diff >>> mean_step;
-      var_delta <= var_diff >>> var_step;
+      mean_delta <= 11'(mean_rounded >>> 1);
+      var_delta <= 15'(var_rounded >>> 1);
     end
 
     // update with clamps
-    assign mu_next = 10'({{2{mu[9]}}, mu} + mean_delta);
-    assign var_sum = {3'b000, var_q} + {var_delta[15], var_delta};
+    assign mu_next = 10'({mu[9], mu} + mean_delta);
+    assign var_sum = {3'b000, var_q} + {{2{var_delta[14]}}, var_delta};
 
     always_comb begin
       if (var_sum < 17'sd1) begin
