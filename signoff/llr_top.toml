@@ -14,6 +14,19 @@ sdc = ["flow/constraints/llr_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/llr_top.shift.sdc"]
 
+# drivers and loads of the ports that the locked budgets leave out, and the budgets in shift mode,
+# which are no easier than in func
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.450]
+
 [[macro]]
 name = "llr_tile"
 lef = "build/llr_tile/llr_tile.lef"

@@ -1,0 +1,98 @@
+proc matching {kind patterns} {
+  set found [get_$kind -quiet $patterns]
+  if {![llength $found]} {
+    error "llr_top.shift.sdc: no $kind matches $patterns"
+  }
+  return $found
+}
+
+# clocks
+set clk_period 10000
+set pclk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 200 [get_clocks pclk]
+set_clock_uncertainty -hold 200 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift: chains shifting, clock gates open and the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# loads and drivers
+set_load 10 [matching ports llr_*]
+set_load 5 [matching ports {apb_prdata* apb_pready apb_pslverr}]
+set_load 5 [matching ports scan_out*]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# samples from the equalizer, which abuts
+set_input_delay {*}$core -max 360 [matching ports sample_*]
+set_input_delay {*}$core -min 0 [matching ports sample_*]
+
+# LLRs to the decoder, across a channel
+set_output_delay {*}$core -max 450 [matching ports llr_*]
+set_output_delay {*}$core -min 0 [matching ports llr_*]
+
+# APB
+set_input_delay {*}$apb -max 4500 [matching ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [matching ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay {*}$apb -max 4500 [matching ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [matching ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan ports, 40% of the shift period
+set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [matching ports scan_in*]
+set_input_delay {*}$core -min 0 [matching ports scan_in*]
+set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [matching ports scan_out*]
+set_output_delay {*}$core -min 0 [matching ports scan_out*]
+
+# resets
+# rst_n and presetn are asynchronous at the pins; in test mode they pass the reset synchronizers and
+# reach the plain reset flops directly, so each is bounded by one period of its own clock.
+set_max_delay $clk_period -ignore_clock_latency -from [matching ports rst_n]
+# no hold check on an asynchronous pin
+set_false_path -hold -from [matching ports rst_n]
+# presetn likewise, on the APB clock
+set_max_delay $pclk_period -ignore_clock_latency -from [matching ports presetn]
+# no hold check on an asynchronous pin
+set_false_path -hold -from [matching ports presetn]
+
+# APB to core crossings
+set core_request_sync [matching pins {u_control.u_copy_request_sync.u_stage_1/D u_control.u_command_request_sync.u_stage_1/D}]
+set apb_request [matching cells {u_apb.copy_request* u_apb.command_request*}]
+set apb_held [matching cells {u_apb.command_code* u_apb.control_* u_apb.g_init*init_*}]
+# the copy and command requests enter two-flop synchronizers in the core domain; the bound of one core
+# period keeps the synchronizer's settling time
+set_max_delay $clk_period -ignore_clock_latency -from $apb_request -to $core_request_sync
+# no hold check between unrelated clocks
+set_false_path -hold -from $apb_request -to $core_request_sync
+# the command code and the control values stay stable while their request is high, and the core takes
+# them only after the synchronized request, at least two core edges later
+set_max_delay $clk_period -ignore_clock_latency -from $apb_held -to [get_clocks clk]
+# no hold check between unrelated clocks
+set_false_path -hold -from $apb_held -to [get_clocks clk]
+
+# core to APB crossings
+set apb_status_sync [matching pins {u_apb.u_copy_ack_sync.u_stage_1/D u_apb.u_command_ack_sync.u_stage_1/D u_apb.u_core_reset_sync.u_stage_1/D u_apb.u_core_held_sync.u_stage_1/D}]
+set core_status [matching cells {u_control.copy_ack* u_control.command_ack* u_control.core_reset_n* u_control.core_held*}]
+set core_shadow [matching cells u_stats.shadow_*]
+set apb_snap [matching cells u_apb.snap_*]
+# the acknowledges, the core reset and the hold bit enter two-flop synchronizers in the APB domain
+set_max_delay $clk_period -ignore_clock_latency -from $core_status -to $apb_status_sync
+# no hold check between unrelated clocks
+set_false_path -hold -from $core_status -to $apb_status_sync
+# the core snapshot shadow is written only by a snapshot command, and the APB side copies it on the edge
+# at which it sees the synchronized acknowledge, after the shadow has settled
+set_max_delay $clk_period -ignore_clock_latency -from $core_shadow -to $apb_snap
+# no hold check between unrelated clocks
+set_false_path -hold -from $core_shadow -to $apb_snap

@@ -1,0 +1,61 @@
+TILE_SDC := flow/constraints/llr_tile.func.sdc
+TILE_STAGE_FLOW := flow/common.tcl flow/stage_report.tcl $(TILE_SDC)
+TILE_VIEWS := $(TILE_BUILD)/llr_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/llr_tile_$(corner).lib)
+TILE_CLOCK_REPORT = $(call run,env $(TILE_ENV) DATABASE=$(1) SDC=$(TILE_SDC) REPORT=$@ $(2) \
+  $(OPENROAD_RUN) flow/clock_report.tcl,$(TILE_BUILD),$(basename $(notdir $@)))
+
+.PHONY: tile-cts tile-route tile-final tile-views
+
+tile-cts: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/reports/cts_clock.txt
+tile-route: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/reports/route_clock.txt $(TILE_BUILD)/reports/route.png
+tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/final_clock.txt $(TILE_BUILD)/reports/final_slots.txt
+tile-views: $(TILE_VIEWS)
+
+# clock tree
+$(TILE_BUILD)/stamps/cts: $(TILE_BUILD)/3_place.odb FORCE
+	$(call stamp,$(TILE_BUILD)/3_place.odb flow/llr_tile/4_cts.tcl $(TILE_STAGE_FLOW),$(TOOL_VERSIONS))
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/stamps/cts
+	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/4_cts.tcl,$(TILE_BUILD),4_cts)
+	$(call unmatched,$(TILE_BUILD)/logs/4_cts.log)
+
+$(TILE_BUILD)/reports/cts_clock.txt: $(TILE_BUILD)/4_cts.odb flow/clock_report.tcl
+	$(call TILE_CLOCK_REPORT,$<)
+
+# routing
+$(TILE_BUILD)/stamps/route: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(TILE_BUILD)/4_cts.odb flow/llr_tile/5_route.tcl $(TILE_STAGE_FLOW),$(TOOL_VERSIONS))
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/stamps/route
+	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/5_route.tcl,$(TILE_BUILD),5_route)
+	$(call unmatched,$(TILE_BUILD)/logs/5_route.log)
+
+$(TILE_BUILD)/reports/route_clock.txt: $(TILE_BUILD)/5_route.odb flow/clock_report.tcl
+	$(call TILE_CLOCK_REPORT,$<,SPEF=$(TILE_BUILD)/5_route.spef)
+
+$(TILE_BUILD)/reports/route.png: $(TILE_BUILD)/5_route.odb flow/image.py
+	$(call run,env DEF=$(TILE_BUILD)/5_route.def IMAGE=$@ klayout -zz -r flow/image.py,$(TILE_BUILD),route_image)
+
+# fill, final database, netlist and parasitics
+$(TILE_BUILD)/stamps/final: $(TILE_BUILD)/5_route.odb FORCE
+	$(call stamp,$(TILE_BUILD)/5_route.odb flow/llr_tile/6_final.tcl $(TILE_STAGE_FLOW),$(TOOL_VERSIONS))
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/stamps/final
+	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/6_final.tcl,$(TILE_BUILD),6_final)
+	$(call unmatched,$(TILE_BUILD)/logs/6_final.log)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb flow/stream.py
+	$(call run,env DESIGN=llr_tile DEF=$(TILE_BUILD)/6_final.def GDS=$@ klayout -zz -r flow/stream.py,$(TILE_BUILD),6_gds)
+
+$(TILE_BUILD)/reports/final_clock.txt: $(TILE_BUILD)/6_final.odb flow/clock_report.tcl
+	$(call TILE_CLOCK_REPORT,$<,SPEF=$(TILE_BUILD)/6_final.spef)
+
+$(TILE_BUILD)/reports/final_slots.txt: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/slots.tsv flow/check_slots.tcl
+	$(call run,env DATABASE=$< SLOTS=$(TILE_BUILD)/slots.tsv REPORT=$@ $(OPENROAD_RUN) flow/check_slots.tcl,$(TILE_BUILD),final_slots)
+
+# hand-off views, one session each
+$(TILE_BUILD)/llr_tile.lef: $(TILE_BUILD)/6_final.odb flow/llr_tile/views.tcl
+	$(call run,env $(TILE_ENV) VIEW=lef $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_lef)
+
+$(TILE_BUILD)/llr_tile_%.lib: $(TILE_BUILD)/6_final.odb flow/llr_tile/views.tcl flow/common.tcl $(TILE_SDC)
+	$(call run,env $(TILE_ENV) VIEW=$* $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_$*)

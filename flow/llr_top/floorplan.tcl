@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+set_thread_count $num_threads
+
+suppress_message STA 1212
+read_views
+read_lef $tile_lef
+# the black-boxed tiles keep their parameter in the netlist, which OpenSTA cannot read; read a copy without it
+set stream [open $build/1_synth.v]
+set netlist [regsub -all {llr_tile\s+#\(\s*\.CANDIDATES\([^)]*\)\s*\)} [read $stream] llr_tile]
+close $stream
+set stream [open $build/1_synth.tiles.v w]
+puts -nonewline $stream $netlist
+close $stream
+unset netlist
+read_verilog $build/1_synth.tiles.v
+link_design $design
+set block [ord::get_db_block]
+
+# scan flops
+puts "scan flops: [scan_swap $build/1_synth.wrapped.txt scan_en]"
+set tech [ord::get_db_tech]
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# tiles and the top's own area
+set tile_master [[ord::get_db] findMaster llr_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+for {set t 0} {$t < 12} {incr t} {
+  set inst [$block findInst u_tile_$t]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "llr_tile"} {
+    error "u_tile_$t is not an llr_tile in the netlist"
+  }
+}
+set top_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set top_area [expr {$top_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+
+# strip widths from the track budget
+source [file join [file dirname [info script]] track_budget.tcl]
+
+# southern leg
+set tile_x {}
+set x [snap $edge_margin $grid_x]
+for {set t 0} {$t < 8} {incr t} {
+  lappend tile_x $x
+  set x [snap [expr {$x + $tile_width + $channel}] $grid_x]
+}
+set east_west_edge $x
+set tile_row_y $south_strip
+set south_height [snap [expr {$south_strip + $tile_height + $edge_margin}] $grid_y]
+
+# eastern leg, hub at the corner
+set east_tile_x [snap [expr {$east_west_edge + $side_strip}] $grid_x]
+set east_east_edge [snap [expr {$east_tile_x + $tile_width + $side_strip}] $grid_x]
+set leg_width [expr {$east_east_edge - $east_west_edge}]
+set hub_area [expr {max($tile_width * $tile_height, $top_area * (1 + $repair_growth) / $target_utilization)}]
+set hub_height [expr {max($south_height, [snap [expr {$hub_area / $leg_width}] $grid_y])}]
+set y [snap [expr {$hub_height + $channel}] $grid_y]
+for {set t 8} {$t < 12} {incr t} {
+  lappend tile_x $east_tile_x
+  lappend tile_y $y
+  set y [snap [expr {$y + $tile_height + $channel}] $grid_y]
+}
+
+# north band for the output registers
+set flop [[ord::get_db] findMaster $flop_cell]
+set flop_area [expr {[ord::dbu_to_microns [$flop getWidth]] * [ord::dbu_to_microns [$flop getHeight]]}]
+set llr_ports [llength [get_ports llr_*]]
+set north_band [snap [expr {$edge_margin + 2 * $llr_ports * $flop_area / $target_utilization / $leg_width}] $grid_y]
+set die_top [expr {[lindex $tile_y end] + $tile_height + $north_band}]
+
+# L-shaped die; the lane's ADC and clocking macro owns the north-west notch
+set die [list 0 0 $east_east_edge 0 $east_east_edge $die_top $east_west_edge $die_top $east_west_edge $south_height 0 $south_height]
+set inset [expr {4 * $row_height}]
+set core [list $inset $inset \
+  [expr {$east_east_edge - $inset}] $inset \
+  [expr {$east_east_edge - $inset}] [expr {$die_top - $inset}] \
+  [expr {$east_west_edge + $inset}] [expr {$die_top - $inset}] \
+  [expr {$east_west_edge + $inset}] [expr {$south_height - $inset}] \
+  $inset [expr {$south_height - $inset}]]
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $tracks_script
+
+# tiles: R0 along the south, MY and R0 alternating up the east so that each chain hop runs down one side strip
+for {set t 0} {$t < 12} {incr t} {
+  if {$t < 8} {
+    set location [list [lindex $tile_x $t] $tile_row_y]
+    set orientation R0
+  } else {
+    set location [list $east_tile_x [lindex $tile_y [expr {$t - 8}]]]
+    set orientation [expr {$t % 2 ? "R0" : "MY"}]
+  }
+  place_macro -macro_name u_tile_$t -location $location -orientation $orientation
+  [$block findInst u_tile_$t] setPlacementStatus FIRM
+}
+
+# rows: none under the tiles or in the channels between them
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+proc clear_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr {($x0 - $left) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $sites $site_width
+    }
+    set start [expr {$left + int(ceil(double($x1 - $left) / $site_width)) * $site_width}]
+    set sites [expr {($right - $start) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+for {set t 0} {$t < 7} {incr t} {
+  set x0 [expr {[lindex $tile_x $t] + $tile_width}]
+  clear_rows $x0 $tile_row_y [lindex $tile_x [expr {$t + 1}]] [expr {$tile_row_y + $tile_height}]
+}
+for {set k 0} {$k < 3} {incr k} {
+  set y0 [expr {[lindex $tile_y $k] + $tile_height}]
+  clear_rows $east_tile_x $y0 [expr {$east_tile_x + $tile_width}] [lindex $tile_y [expr {$k + 1}]]
+}
+
+# pins, by port name, on the tracks of their layer
+proc place_edge_pins {names layer edge from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge in {south north}} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set origin [ord::dbu_to_microns $origin]
+  set step [ord::dbu_to_microns $step]
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set depth [expr {4 * $step}]
+  set first [expr {int(ceil(($from - $origin) / $step))}]
+  set last [expr {int(floor(($to - $origin) / $step))}]
+  set spacing [expr {($last - $first) / max(1, [llength $names])}]
+  if {$spacing < 2} {
+    error "[llength $names] pins do not fit on $layer between $from and $to um"
+  }
+  set track [expr {$first + $spacing / 2}]
+  foreach name $names {
+    set along [expr {$origin + $track * $step}]
+    switch $edge {
+      south { set location [list $along [expr {$depth / 2}]]; set size [list $width $depth] }
+      north { set location [list $along [expr {[ord::dbu_to_microns [$die yMax]] - $depth / 2}]]; set size [list $width $depth] }
+      west { set location [list [expr {$depth / 2}] $along]; set size [list $depth $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr track $spacing
+  }
+  return [expr {$origin + ($track - $spacing) * $step}]
+}
+proc port_names {args} {
+  set names {}
+  foreach pattern $args {
+    set found [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+    if {![llength $found]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}$found
+  }
+  return $names
+}
+
+# samples enter at the west end, along the south edge below tile 0
+set samples [port_names sample_valid sample_data*]
+set samples_end [place_edge_pins $samples M5 south $edge_margin [expr {$edge_margin + 3 * 0.048 * [llength $samples]}]]
+
+# LLRs leave at the north end of the eastern leg
+place_edge_pins [port_names llr_valid llr_data* llr_decision*] M5 north \
+  [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
+
+# APB under the hub
+place_edge_pins [port_names pclk presetn apb_*] M5 south \
+  [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
+
+# clock entry where the wire to tile 0 and to tile 11 is equally long
+proc pin_center {inst pin} {
+  set box [[[ord::get_db_block] findInst $inst] findITerm $pin]
+  set box [$box getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+lassign [pin_center u_tile_0 clk] west_x west_y
+lassign [pin_center u_tile_11 clk] north_x north_y
+set clock_x [expr {($west_x + $north_x + $north_y - $west_y) / 2}]
+set test [port_names scan_in* scan_out* scan_en test_mode rst_n]
+set test_span [expr {3 * 0.048 * [llength $test]}]
+set clock_x [expr {min(max($clock_x, $samples_end + $test_span + $edge_margin), $east_west_edge - $edge_margin)}]
+place_edge_pins clk M7 south [expr {$clock_x - 0.2}] [expr {$clock_x + 0.2}]
+place_edge_pins $test M5 south [expr {$clock_x - $test_span - 1.0}] [expr {$clock_x - 1.0}]
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# floorplan summary
+set stream [open $reports/floorplan.txt w]
+puts $stream [format "die: L-shaped, %.2f x %.2f um, notch %.2f x %.2f um at the north-west" \
+  $east_east_edge $die_top $east_west_edge [expr {$die_top - $south_height}]]
+puts $stream [format "southern leg: %.2f um high; eastern leg: %.2f um wide" $south_height $leg_width]
+puts $stream [format "tile: %.2f x %.2f um; channels %.2f um or more" $tile_width $tile_height $channel]
+puts $stream [format "south strip: %.2f um; side strips: %.2f um; north band: %.2f um" $south_strip $side_strip $north_band]
+puts $stream [format "hub: %.2f x %.2f um for %.0f um2 of the top's own cells" $leg_width $hub_height $top_area]
+puts $stream [format "clock entry: x = %.2f um on the south edge" $clock_x]
+for {set t 0} {$t < 12} {incr t} {
+  set inst [$block findInst u_tile_$t]
+  set box [$inst getBBox]
+  puts $stream [format "u_tile_%-2d %-3s %9.3f %9.3f" $t [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+close $stream
+
+write_db $build/2_floorplan.odb

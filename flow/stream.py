@@ -1,0 +1,46 @@
+import os
+import sys
+
+import pya
+
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+design = os.environ["DESIGN"]
+flavours = ("L", "R", "SL")
+
+# the platform's technology and layer map; LEF paths given whole, since the .lyt's count from the DEF's folder
+technology = pya.Technology()
+technology.load(platform + "/KLayout/asap7.lyt")
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + [
+    "%s/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % (platform, flavour) for flavour in flavours
+]
+
+layout = pya.Layout()
+layout.read(os.environ["DEF"], options)
+top_index = layout.cell(design).cell_index()
+
+# cells keep their names as instances and take their layout from the kit's GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
+        cell.clear()
+for flavour in flavours:
+    layout.read("%s/gds/asap7sc7p5t_28_%s_220121a.gds" % (platform, flavour))
+
+stream = pya.Layout()
+stream.dbu = layout.dbu
+top = stream.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty():
+        print("error: cell %s has no layout" % cell.name)
+        errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print("error: cell %s is placed nowhere" % cell.name)
+        errors += 1
+if errors:
+    sys.exit(1)
+
+stream.write(os.environ["GDS"])
+print("%s: %d cells below %s" % (os.environ["GDS"], stream.cells() - 1, design))
