@@ -508,4 +508,4 @@ The ``clk`` pin is on the south edge near the corner. The top builds a trunk alo
 Size
 ====
 
-The cells were counted at the first synthesis of the whole design (ASAP7, scan flip-flops not yet swapped in). The tile is the sizing unit: CANDIDATES = 3 gives about 46,000 cells and CANDIDATES = 4 about 52,000, so 3 is the setting nearest the estimate of 27,000. The top has about 53,000 cells of its own, of which the statistics hub takes about 41,000: its eight shared dividers multiply 16-bit and 22-bit sums by a 16-bit reciprocal. The whole block is therefore about 12 x 46,000 + 53,000 = 605,000 cells, against the estimate of 342,000. The counts by unit are in the run records.
+The cells were counted at the first synthesis of the whole design (ASAP7, before the scan flip-flops are swapped in). The tile is the sizing unit: CANDIDATES = 3 gives 45,540 cells and CANDIDATES = 4 gives 53,581, so 3 is the setting nearest the estimate of 27,000. The distance unit takes about half of the tile (23,100 cells) and the statistics adder about a quarter (12,600). The top has about 54,700 cells of its own, of which the statistics hub takes about 40,400: its eight shared dividers multiply 16-bit and 22-bit sums by a 16-bit reciprocal. The whole block is therefore about 12 x 45,500 + 54,700 = 601,000 cells, against the estimate of 342,000. The counts by unit are in the run records.

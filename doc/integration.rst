@@ -1,0 +1,71 @@
+=================
+Integration notes
+=================
+
+Ekibastuz-LLR is delivered as one hardened partition, ``llr_top``, which holds twelve instances of the hardened tile ``llr_tile``. The chip instantiates ``llr_top`` once for each receive lane. This note lists what the chip must provide and what it receives. The block is not signed off yet, and the items below that depend on a routed layout are marked as such.
+
+Placement in the lane
+=====================
+
+The outline is an L of about 992 x 562 um (first floorplan). The lane's ADC and clocking macro takes the north-west notch of about 852 x 438 um. No pin faces the notch, and the block places nothing in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``sample_valid``, ``sample_data``
+     - south edge at the west end, facing the FFE
+   * - ``llr_valid``, ``llr_data``, ``llr_decision``
+     - north edge of the eastern leg, facing the decoder
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``, ``test_mode``
+     - south edge
+
+Signals of the block use M1 to M7. M8 and M9 belong to the chip's grid.
+
+Clocks and resets
+=================
+
+``clk`` is the lane's symbol clock divided by 48 (1.107 GHz), and ``pclk`` the APB clock (100 MHz). They are asynchronous, and every crossing inside the block is synchronized. Both resets are asynchronous at the pins and active low, and each may be asserted alone. After a core reset the block accepts samples only once the APB side has sent its control values and the first table is loaded, which takes a few ``pclk`` cycles and about 17 core cycles. Software can poll bit 0 of ``STATUS``.
+
+Port budgets count from the mean clock arrival at the port registers, as the constraints in ``flow/constraints`` set them: 360 ps for the samples, 450 ps for the LLRs (10 fF load), and 4.5 ns for APB. The insertion delay of ``clk`` from its pin to the port registers is reported for each corner by ``flow/clock_report.tcl`` once the clock tree is built (not built yet). The chip's clocks of the FFE and of the decoder must be balanced to that delay. The top builds its own trunk to the twelve tiles and the hub.
+
+Power
+=====
+
+The block's grid ends in an M8 and M9 mesh (1.6 um straps, 25 um pitch) that stands for the chip's grid. The drop limit of 3% is shared as 0.5% in the tile and 2.5% in the top. The top's share is measured from source points along the M9 straps under each bump, with bumps of 16 um on a 50 um pitch for each rail, VDD and VSS offset by half a pitch. A chip grid with a coarser bump pitch must recheck the drop. Static IR drop has not been run.
+
+Hand-off views
+==============
+
+``make`` builds them under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - target
+     - state
+   * - tile abstract LEF
+     - ``make tile-views`` (``llr_tile.lef``)
+     - scripts written, not from a signed-off tile
+   * - tile Liberty at SS, TT and FF
+     - ``make tile-views`` (``llr_tile_SS.lib`` and so on), each corner in its own session, from an SDC without a driving cell on the clock
+     - scripts written, not from a signed-off tile
+   * - tile GDS, netlist and SPEF
+     - ``make tile-final``
+     - scripts written
+   * - top GDS, netlist, SPEF
+     - not yet
+     - open
+   * - constraints
+     - ``flow/constraints/llr_top.func.sdc``, ``llr_top.shift.sdc`` and the tile's
+     - written
+   * - placement script and slot map
+     - ``flow/place_registers.tcl``, ``build/llr_tile/slots.tsv``
+     - written; the slot check passes after placement
+
+Test
+====
+
+Scan ports are declared in the RTL: 16 chains at the top and four in each tile. In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz. ``test_mode`` opens every clock gate and bypasses the reset synchronizers. The tile's chains are stitched by location. The top's own chains and the joining of the tiles' chains into the top's 16 are not stitched yet.

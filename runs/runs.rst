@@ -1,0 +1,89 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at SS for setup (scan flip-flops, 5% OCV, 30 ps uncertainty) and at FF for hold, with ideal clocks before the clock tree. Area is the placed standard-cell area. No run has reached detailed routing, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - ``synthesis_count``
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - tile 5,530, top 7,490
+     - synthesis_count.rst
+   * - ``tile_place_1``
+     - tile
+     - placement
+     - -127.1
+     - -79,636
+     - -9.2
+     - not routed
+     -
+     - 6,872
+     - tile_place.rst
+   * - ``tile_place_2``
+     - tile
+     - placement
+     - -43.3
+     - -6,262
+     - -9.2
+     - not routed
+     -
+     - 6,365
+     - tile_place.rst
+   * - ``tile_place_3``
+     - tile
+     - placement
+     - -29.6
+     - -3,333
+     - -8.9
+     - not routed
+     -
+     - 6,408
+     - tile_place.rst
+   * - ``top_place_1``
+     - top
+     - placement, global route
+     - -723.1
+     - -169,436
+     - -179.3
+     - about 222,500
+     -
+     - 12,804 (own rows)
+     - top_place_1.rst
+   * - ``signoff_mut_top1``
+     - top
+     - RTL: coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst (24 of 30 caught)
+   * - ``signoff_mut_top2``
+     - top
+     - RTL: bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst (both bars passed)

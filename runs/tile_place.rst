@@ -1,0 +1,75 @@
+===================
+Tile placement runs
+===================
+
+Three runs of ``make tile-place`` (synthesis, floorplan, scan swap, scripted register columns, global placement, scan stitching, repair, detailed placement) on the tile with CANDIDATES = 3, 8 threads. Timing is at SS with scan flip-flops, 5% OCV, 30 ps setup uncertainty and ideal clocks, on placement parasitics; hold is at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS setup
+     - TNS setup
+     - hold
+     - cells
+     - utilization (start, placed)
+     - SLVT
+   * - ``tile_place_1``
+     - ABC aimed at the full period (903 ps)
+     - -127.1 ps
+     - -79,636 ps
+     - -9.2 ps
+     - 58,674
+     - 56.9%, 69.3%
+     - 12.6%
+   * - ``tile_place_2``
+     - ABC aimed at 660 ps
+     - -43.3 ps
+     - -6,262 ps
+     - -9.2 ps
+     - 52,203
+     - 56.9%, 62.8%
+     - 21.7%
+   * - ``tile_place_3``
+     - core chosen to come nearest 58% (commit 8e5fee7 and the floorplan change after it)
+     - -29.6 ps
+     - -3,333 ps
+     - -8.9 ps
+     - 52,589
+     - 57.9%, 64.4%
+     - 21.6%
+
+In the first run the multiplier stages placed about 130 ps short, and repair grew the area by a fifth while it tried to recover them:
+
+::
+
+    Startpoint: u_distance.square_mantissa_q[34]$_DFF_P_
+    Endpoint: u_distance.product_q[109]$_DFF_P_
+     ...
+      22.8  347.7 v _50768_/Y (OAI21x1_ASAP7_75t_R)
+      47.2  394.9 v _50777_/Y (AO21x1_ASAP7_75t_R)
+      41.5  436.4 v _50853_/Y (AND3x1_ASAP7_75t_R)
+     ...
+                          -127.1   slack (VIOLATED)
+
+The path is a long chain of AND-OR gates, the carry of the product's final adder, not a wire. ABC had mapped each stage for the whole 903 ps period, with nothing left for the wires, clock-to-output, setup, uncertainty and derate. The budget from register to register at SS is (903.3 - 30) / 1.05 less about 95 ps of clock-to-output and setup, near 740 ps, and 660 ps leaves a tenth of that for wires. With that target the second run met the goal of -45 ps, at almost no area cost (5,520 to 5,540 um2 in trial runs), while SLVT rose from 12.6% to 21.7%, within the limit of 32%. Yosys's Kogge-Stone adder map (10% more cells) and the stock adder map were both slower.
+
+The third run only changes the floorplan. The first two rounded the core up on a grid of 8 sites by 8 rows in both directions and started at 56.9%, outside the starting utilization of 58%. The floorplan now takes, of the near-square outlines on that grid, the one whose area comes nearest the target: 102.4 x 97.2 um, 57.9%.
+
+Worst endpoints of ``tile_place_3``, by RTL register:
+
+::
+
+    register                              worst ps   failing
+    u_stats.stat_sqerr_q                     -29.6       137
+    u_llr.factor_product_q                   -25.6        27
+    u_distance.product_q                     -24.3        43
+    u_llr.difference_q                       -21.6        47
+    u_distance.square_q                      -18.7         4
+    u_stats.stat_sum_q                       -17.5        14
+    u_distance.error_q                       -11.8         6
+
+The chain register's path runs from the square through the bin decode, the clamp at 16383 and a five-operand 20-bit add. Moving the clamp and the bin decode one stage earlier would keep the chain's alignment and take them off this path. That is not done yet. The scripted registers are all at their slots (2,644 checked). Hold is the scan input straight into the first chain flip-flop and the table bus into the table copies; hold repair comes after the clock tree, which has not been built.
+
+.. image:: tile_place.png
