@@ -32,7 +32,7 @@ Three runs of ``make tile-place`` (synthesis, floorplan, scan swap, scripted reg
      - 56.9%, 62.8%
      - 21.7%
    * - ``tile_place_3``
-     - core chosen to come nearest 58% (commit 8e5fee7 and the floorplan change after it)
+     - core chosen to come nearest 58% (commit 8e5fee7)
      - -29.6 ps
      - -3,333 ps
      - -8.9 ps

@@ -6,19 +6,19 @@ The design is **not signed off**. The RTL, the testbench, the reference model an
 
 ![placed tile](runs/tile_place.png)
 
-The placed tile (run `tile_place_2`): the scripted symbol-pipeline registers in their four columns and the statistics chain registers along the east edge are drawn in red.
+The placed tile (run `tile_place_3`): the scripted symbol-pipeline registers in their four columns and the statistics chain registers along the east edge are drawn in red.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -43.3 ps (ideal clock); top placed: WNS -723 ps | `tile_place_2`, `top_place_1`; 8e5fee7 |
-| hold, SS and FF | met, 8 ps uncertainty | tile placed: -9.2 ps at FF before the clock tree | `tile_place_2` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -29.6 ps (ideal clock); top placed: WNS -723 ps | `tile_place_3`, `top_place_1`; 8e5fee7 |
+| hold, SS and FF | met, 8 ps uncertainty | tile placed: -8.9 ps at FF before the clock tree | `tile_place_3` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 3f42a60 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 3f42a60 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 21.7% after placement; top not counted | `tile_place_2` |
-| tile starting utilization | 58% | 56.9% in `tile_place_2`; the floorplan now aims at 58% exactly | `tile_place_2` |
+| SLVT share | at most 32% at each level | tile 21.6% after placement; top not counted | `tile_place_3` |
+| tile starting utilization | 58% | 57.9% | `tile_place_3` |
 | channels between tiles | at most 12 um | 4.32 um | `top_place_1` |
 | strips | at most 20 um | 19.44, 19.01, 18.98 um | `top_place_1` |
 | static IR drop | 3% (0.5% tile, 2.5% top) | not run | |
