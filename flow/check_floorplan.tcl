@@ -95,6 +95,39 @@ proc tile_pin_sides {pins width height label} {
 }
 
 # scan chains, traced from each scan_in through scan flops, buffers, lockup latches and tiles
+# the next scan input behind a net, searched through the buffer and inverter trees that repair hangs on it,
+# since a flop's output also drives its own logic
+proc next_link {net visited} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} { return [list port "" [$out getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $visited [$inst getName]]} continue
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        return [list flop $inst ""]
+      } elseif {$master eq "llr_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        return [list tile $inst $index]
+      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master]} {
+        foreach output {Y Q} {
+          set term [$inst findITerm $output]
+          if {$term ne "NULL"} { lappend queue [$term getNet] }
+        }
+      }
+    }
+  }
+  return [list "" "" ""]
+}
+
 proc trace_chains {block} {
   set chains {}
   set visited [dict create]
@@ -104,40 +137,20 @@ proc trace_chains {block} {
     set flops 0
     set end ""
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-      set next "NULL"
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} { set end [$out getName] }
-      }
-      if {$end ne ""} break
-      set candidates {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI"} {
-          lappend candidates [list 0 $inst {QN Q}]
-        } elseif {$master eq "llr_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-          lappend candidates [list 1 $inst [list "scan_out\[$index\]"]]
-        } elseif {[string match DLL* $master] || [string match BUF* $master] || [string match INV* $master]} {
-          lappend candidates [list 2 $inst {Q Y}]
-        }
-      }
-      foreach candidate [lsort -index 0 -integer $candidates] {
-        lassign $candidate rank inst outputs
-        if {[dict exists $visited [$inst getName]]} continue
-        dict set visited [$inst getName] 1
-        if {$rank == 0} { incr flops }
-        foreach output $outputs {
-          set iterm [$inst findITerm $output]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            set next [$iterm getNet]
-            break
-          }
-        }
+      lassign [next_link $net $visited] kind inst end
+      if {$kind eq "port"} break
+      if {$kind eq ""} {
+        set end ""
         break
       }
-      set net $next
+      dict set visited [$inst getName] 1
+      if {$kind eq "flop"} {
+        incr flops
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set net [[$inst findITerm "scan_out\[$end\]"] getNet]
+        set end ""
+      }
     }
     lappend chains [list $bterm $end $flops]
   }
@@ -241,7 +254,8 @@ if {$tile eq "NULL"} {
   tile_pin_sides [master_pins $master] [um [$master getWidth]] [um [$master getHeight]] "tile abstract in the top"
   set high {}
   foreach box [$master getObstructions] {
-    if {[layer_number [[$box getTechLayer] getName]] > 5} { lappend high [[$box getTechLayer] getName] }
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING" && [layer_number [$layer getName]] > 5} { lappend high [$layer getName] }
   }
   foreach pin [master_pins $master] {
     if {[layer_number [lindex $pin 1]] > 5} { lappend high [lindex $pin 0] }
