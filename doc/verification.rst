@@ -1,0 +1,96 @@
+============
+Verification
+============
+
+The reference model (``model/llr_model.py``) is a register-level model of ``llr_top`` in both clock domains, written from the specification. ``model/cases.py`` drives it with scenarios and writes each case's stimulus and expected outputs, cycle by cycle, into ``tests/cases``. The testbench (``tb/llr_top_tb.sv``) replays a case at the ports and compares every output in every cycle, and adds checks of its own from the specification. Results are bit-exact and cycle-exact.
+
+Time base
+=========
+
+Times are integer picoseconds. The core clock's half period is H = 2 floor(250 P) + 1 for the period P in ns (451 ps at 0.9033 ns), so its rising edges fall on odd times. ``pclk`` has a 10 ns period with rising edges at 5000 + 10000 j ps, on even times. The two clocks therefore never rise together, and every crossing resolves the same way in the model and in simulation. Inputs of a domain change at its falling edge, and outputs are sampled 1 ps before its rising edge.
+
+Case files
+==========
+
+For each case NAME, ``tests/cases`` holds five hex files that ``$readmemh`` reads, one line a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line holds
+   * - ``NAME.core_in.hex``
+     - {rst_n, sample_valid, sample_data[383:0]}, 97 digits
+   * - ``NAME.core_out.hex``
+     - {check, llr_valid, llr_decision[95:0], llr_data[479:0]}, 145 digits
+   * - ``NAME.apb_in.hex``
+     - {presetn, psel, penable, pwrite, paddr[11:0], pwdata[31:0]}, 12 digits
+   * - ``NAME.apb_out.hex``
+     - {check_ready, check_data, pready, pslverr, prdata[31:0]}, 9 digits
+   * - ``NAME.length.hex``
+     - the number of core cycles and of APB cycles
+
+A check bit of 0 marks an output that the model cannot know: every output before the resets have acted, and a read of a snapshot shadow that holds no snapshot yet.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - continuous traffic with the noise model adapting; gives throughput, latency and the activity for power
+   * - ``bubbles``
+     - gaps in ``sample_valid`` of one to five cycles, and single-cycle bubbles
+   * - ``core_reset``
+     - non-default values loaded, a core reset alone in mid-traffic, samples in the first core cycle and an APB access in the first APB cycle after it (R3, C1)
+   * - ``apb_reset``
+     - an APB reset alone in mid-traffic after non-default values, and an access in the first APB cycle after it (R3)
+   * - ``short_reset``
+     - a core reset of three cycles, and frozen bins across a core reset (R5, C1)
+   * - ``reset_phases``
+     - the core reset at several phases around a snapshot read and around each command (R4)
+   * - ``freeze_load``
+     - freeze, a load of initial values far from the levels without freeze, coherent snapshots (R6)
+   * - ``extremes``
+     - one full bin at k = 1, samples held at -128 and at 127 (R2)
+   * - ``converge``
+     - one bin started 150 quarter-LSB from its level at k = 1; the generator asserts that it converges without overshoot (R1)
+   * - ``apb_access``
+     - writes while a copy is in flight, back-to-back commands, refused writes, unmapped addresses, every register
+   * - ``sweep``
+     - uniform samples over the whole range into every state, odd LLR scales, a positive initial mean below level 2
+
+The bench's own checks: data outputs zero whenever ``llr_valid`` is low, ``llr_valid`` low from the fourth edge after ``rst_n`` falls, ``apb_pready`` low in the APB reset, ``apb_prdata`` and ``apb_pslverr`` zero outside a completing access phase, the APB protocol of the replayed inputs, and in ``workload`` a throughput of 48 symbols a cycle and a latency of at most 24 cycles.
+
+Other checks
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - state
+   * - model self-test (rounding, inverse variance, reciprocal, thresholds, map composition, pipeline, update timing)
+     - ``make model-test``
+     - 8 passed
+   * - four-state reset simulation in Icarus: no control output unknown after each reset
+     - ``make reset-sim``
+     - 15 passed
+   * - bench, coverage and mutants at both levels
+     - ``signoff run ... --only lock,design,bench,coverage,mutants``
+     - passed
+   * - scan shift through every chain
+     - not written
+     - open
+   * - flat timing across the hierarchy in OpenSTA
+     - not written
+     - open
+
+Known weaknesses
+================
+
+Mutants that survive the bench are listed in the run record of the mutant runs. Among them: a sign bit of a lower candidate's mean in one tile, one bit of a branch map in one tile, bit 0 of a square in one tile, and, in control logic, the tile's own zeroing of its LLR outputs when not valid, which the top's output register repeats, so no port shows it.
