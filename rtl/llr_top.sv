@@ -144,7 +144,6 @@ module llr_top (
 
   top_ingress u_ingress (
     .clk               (clk),
-    .core_held         (core_held),
     .sample_ready      (sample_ready),
     .sample_valid      (sample_valid),
     .sample_data       (sample_data),

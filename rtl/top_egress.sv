@@ -23,14 +23,16 @@ module top_egress (
     logic [39:0] gather_data;
     logic [7:0]  gather_decision;
 
+    // the tiles zero their outputs when not valid and are reset with the core, so these stages carry
+    // no reset and the hold reaches only the output register at the north end
     always_ff @(posedge clk) begin
-      collection_valid <= tile_llr_valid[t] & ~core_held;
+      collection_valid <= tile_llr_valid[t];
       collection_data <= tile_llr_data[t];
       collection_decision <= tile_llr_decision[t];
     end
 
     always_ff @(posedge clk) begin
-      gather_valid <= collection_valid & ~core_held;
+      gather_valid <= collection_valid;
       gather_data <= collection_data;
       gather_decision <= collection_decision;
     end
@@ -40,13 +42,13 @@ module top_egress (
     assign collect_decision[t] = gather_decision;
   end
 
-  // stage 19, output register at the north end, zero when not valid
+  // stage 19, output register at the north end; data of an invalid cycle is already zero
   assign output_valid = &collect_valid & ~core_held;
 
   always_ff @(posedge clk) begin
     llr_valid <= output_valid;
-    llr_data <= output_valid ? collect_data : '0;
-    llr_decision <= output_valid ? collect_decision : '0;
+    llr_data <= core_held ? '0 : collect_data;
+    llr_decision <= core_held ? '0 : collect_decision;
   end
 
 endmodule

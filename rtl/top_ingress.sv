@@ -1,6 +1,5 @@
 module top_ingress (
   input  logic                clk,
-  input  logic                core_held,
   input  logic                sample_ready,
   input  logic                sample_valid,
   input  logic [383:0]        sample_data,
@@ -24,13 +23,15 @@ module top_ingress (
     logic        feed_valid;
     logic [31:0] feed_data;
 
+    // no hold here: the input register stops taking samples in the hold, and the tiles are reset
+    // before anything in flight reaches them
     always_ff @(posedge clk) begin
-      distribution_valid <= input_valid & ~core_held;
+      distribution_valid <= input_valid;
       distribution_data <= input_data[32*t +: 32];
     end
 
     always_ff @(posedge clk) begin
-      feed_valid <= distribution_valid & ~core_held;
+      feed_valid <= distribution_valid;
       feed_data <= distribution_data;
     end
 
