@@ -231,4 +231,7 @@ for {set t 0} {$t < 12} {incr t} {
 }
 close $stream
 
+# routing layers, kept in the database for the checks that read it
+set_routing_layers -signal [join $signal_layers(llr_top) -] -clock [join $clock_layers(llr_top) -]
+
 write_db $build/2_floorplan.odb
