@@ -67,6 +67,16 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      - 12,804 (own rows)
      - top_place_1.rst
+   * - ``tile_cts_1``
+     - tile
+     - clock tree, stopped in repair
+     - -47.5
+     - -3,197
+     -
+     - not routed
+     -
+     -
+     - tile_place.rst
    * - ``signoff_mut_top1``
      - top
      - RTL: coverage and mutants
