@@ -72,6 +72,6 @@ Worst endpoints of ``tile_place_3``, by RTL register:
 
 The chain register's path runs from the square through the bin decode, the clamp at 16383 and a five-operand 20-bit add. Moving the clamp and the bin decode one stage earlier would keep the chain's alignment and take them off this path. That is not done yet. The scripted registers are all at their slots (2,644 checked). Hold is the scan input straight into the first chain flip-flop and the table bus into the table copies; hold repair comes after the clock tree, which has not been built.
 
-The clock tree was then built on ``tile_place_3`` (``make tile-cts``, run ``tile_cts_1``): 480 registers sit behind the two table-copy clock gates (360 and 120). Setup repair after the tree started from -60.3 ps WNS (814 failing endpoints, the worst again ``stat_sqerr_q``) and after 2,900 iterations and 40 minutes stood at -47.5 ps and -3.2 ns TNS with all 814 endpoints still failing. The run was stopped, since it was not converging and the chain register's path needs the RTL change above. A trial of the same scripts on the earlier placement (``tile_place_2``) closed at +1.5 ps setup and +10 ps hold after the tree, with 22 ps of skew and 234 ps of insertion delay at SS.
+The clock tree was then built on ``tile_place_3`` (``make tile-cts``, run ``tile_cts_1``): 480 registers sit behind the two table-copy clock gates (360 and 120). Setup repair after the tree started from -60.3 ps WNS (814 failing endpoints, the worst again ``stat_sqerr_q``) and after 2,900 iterations and 40 minutes stood at -47.5 ps and -3.2 ns TNS with all 814 endpoints still failing. The run was stopped, since it was not converging and the chain register's path needs the RTL change above. An earlier version of the clock-tree script, tried on a copy of ``tile_place_2``, closed at +1.5 ps setup and +10 ps hold after the tree, with 22 ps of skew and 234 ps of insertion delay at SS.
 
 .. image:: tile_place.png
