@@ -30,17 +30,17 @@ The placed tile (run `tile_place_3`): the scripted symbol-pipeline registers in 
 
 Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its eleven bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` passes at the top (run `signoff_mut_top2`); the four-state reset simulation (15 of 15); the tile's flow through placement with its scripted register columns and slot check; the tile's placed timing within 5% of the period; `signoff run --early` on the placed tile.
 
-Open, each with its figure in `signoff/pending` where `signoff` judges it:
+Open, each with its figure in `signoff/pending`:
 
 - the top's placement: -723 ps at SS on the trips across the L, and about 222,500 units of global-route overflow (`runs/top_place_1.rst`);
-- the clock trees, routing, GDS and every layout and timing check of `signoff` at both levels;
+- the clock trees, routing, GDS and every layout and timing check of `signoff` at both levels (the tile's first clock-tree run was stopped at -47.5 ps when repair stopped converging, `runs/tile_place.rst`);
 - the sizes: the tile and the top are both well above their estimates (`runs/synthesis_count.rst`);
 - three mutants that the bench does not catch (`runs/mutants.rst`);
 - the port-budget reference against the clock insertion delay (case C3 of `doc/design_review.rst`).
 
 ## Running it
 
-The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan check. It ends with a line `ci: N passed, N failed`.
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan check. It ends with a line `ci: N passed, N failed`. On commit 4b84cc7, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 27 minutes, most of it the tile's placement.
 
 Other targets: `make tile-place`, `make top-place`, `make tile-route`, `make tile-final`, `make tile-views`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
