@@ -8,7 +8,7 @@ proc write_report {name body} {
 
 # setup at SS, hold at FF, cells and utilization of one stage
 proc stage_report {stage} {
-  global reports clock_buffer fill_cells tap_cell
+  global reports clock_buffer
 
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
@@ -28,12 +28,12 @@ proc stage_report {stage} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {$name in $fill_cells} {
+    if {[$master getType] eq "CORE_SPACER"} {
       dict incr counts fill
       continue
     }
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {$name eq $tap_cell} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
       dict incr counts taps
       continue
     }

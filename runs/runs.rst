@@ -67,6 +67,16 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      - 12,804 (own rows)
      - top_place_1.rst
+   * - ``top_place_2``
+     - top
+     - placement
+     - -1,701.3
+     - -466,866
+     - -179.5
+     - global route not finished
+     -
+     -
+     - top_place_2.rst
    * - ``tile_cts_1``
      - tile
      - clock tree, stopped in repair

@@ -14,11 +14,10 @@ set_dont_use $dont_use
 lassign $signal_layers(llr_tile) bottom top
 set_routing_layers -signal $bottom-$top -clock [join $clock_layers(llr_tile) -]
 
-# layer adjustments
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
+# layer adjustments: the platform's 0.25 on every layer routed without overflow and left M2 and M4 at
+# 56% and 50% of their derated capacity; 0.5 to 0.6 on M2 and 0.3 to 0.45 on M3 also routed, but with
+# 3 to 7% more wire and 46 to 55 ps less setup slack at global route
+set_global_routing_layer_adjustment $bottom-$top 0.25
 
 # global route; any overflow stops the stage here
 pin_access
@@ -31,7 +30,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -74,4 +73,13 @@ foreach corner {slow fast} {
 }
 
 stage_report route
-report_wire_length -summary -detailed_route > $reports/route_wire.txt
+tee -file $reports/route_wire.txt -quiet {report_wire_length -summary -detailed_route}
+set file [open $reports/route_wire.txt r]
+set total 0.0
+foreach {line length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} [read $file]] {
+  set total [expr {$total + $length}]
+}
+close $file
+set file [open $reports/route_wire.txt a]
+puts $file [format "total   %.0f um" $total]
+close $file

@@ -11,8 +11,14 @@ read_sdc $::env(FLOW_DIR)/constraints/llr_tile.func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# fill
-filler_placement $fill_cells
+# fill in every threshold flavour, since a filler takes the implant of the cells beside it
+set fillers {}
+foreach cell $fill_cells {
+  foreach {vt suffix} $vt_suffix {
+    lappend fillers [regsub {_L$} $cell _$suffix]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 
 # every row filled from end to end
@@ -24,7 +30,7 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  dict incr cell_width [$box yMin] [$box dx]
+  dict incr cell_width [$box yMin] [$box getDX]
 }
 set gaps 0
 dict for {y width} $row_width {
@@ -63,7 +69,14 @@ if {[llength $unrouted]} {
 # database, DEF and netlist before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v
+set physical [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/6_final.v
 
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X

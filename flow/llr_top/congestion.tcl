@@ -5,13 +5,21 @@ suppress_message STA 1212
 suppress_message STA 1111
 read_views
 read_lef $tile_lef
+dict for {corner view} $tile_liberty {
+  read_liberty -corner $corner $view
+}
 read_db $build/3_place.odb
+read_sdc flow/constraints/llr_top.func.sdc
+set_parasitic_estimates
 set block [ord::get_db_block]
 
 # global route for congestion only, with the track budget's share of each layer
 set_routing_layers -signal [join $signal_layers(llr_top) -] -clock [join $clock_layers(llr_top) -]
-set_global_routing_layer_adjustment [join $signal_layers(llr_top) -] [expr {1.0 - $routing_share}]
-tee -file $reports/global_route.txt [list global_route -congestion_iterations 2 -allow_congestion -verbose \
+dict for {layer share} $layer_share {
+  set_global_routing_layer_adjustment $layer [expr {1.0 - $share}]
+}
+# ten rounds of rerouting let the buses spread from the strips over the tiles
+tee -file $reports/global_route.txt [list global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt]
 
 # the budget's cuts and demand
@@ -78,7 +86,7 @@ foreach net [$block getNets] {
 }
 
 set stream [open $reports/congestion.txt w]
-puts $stream "Global route of llr_top after placement ([expr {int($routing_share * 100)}]% of each layer's tracks, as in the track budget)"
+puts $stream "Global route of llr_top after placement, at the track budget's share of each layer"
 puts $stream ""
 set log [open $reports/global_route.txt]
 set table [regexp -inline {Final congestion report:.*?\nTotal[^\n]*\n} [read $log]]
@@ -86,38 +94,93 @@ close $log
 puts $stream [string trimright [lindex $table 0]]
 puts $stream ""
 
-# overflow by region, from the global route's congestion markers
+# overflow by region and layer, from the global route's usage of each gcell
 lassign [tile_box 0] x0 south_y0
 lassign [tile_box 8] east_x0 east_y0 east_x1
+lassign [tile_box 11] x0 y0 x1 north_y0
 set tile_boxes [lmap t {0 1 2 3 4 5 6 7 8 9 10 11} {tile_box $t}]
-set regions [dict create]
-set marker [open $reports/congestion.rpt]
-while {[gets $marker line] >= 0} {
-  if {[regexp {overflow:(\d+)} $line -> overflow]} continue
-  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} continue
-  set region "channels, margins"
+proc region_of {x y} {
+  global tile_boxes leg_west south_y0 east_y0 east_x0 east_x1 north_y0
   foreach box $tile_boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} { set region "over the tiles" }
+    if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} { return "over the tiles" }
   }
-  if {$region eq "over the tiles"} {
-  } elseif {$x < $leg_west} {
-    if {$y < $south_y0} { set region "south strip" }
-  } elseif {$y < $east_y0} {
-    set region hub
-  } elseif {$x < $east_x0} {
-    set region "west strip"
-  } elseif {$x > $east_x1} {
-    set region "east strip"
+  if {$x < $leg_west} {
+    if {$y < $south_y0} { return "south strip" }
+    if {$y > [lindex $tile_boxes 0 3] + $::edge_margin} { return notch }
+    return "channels, margins"
   }
-  dict incr regions $region $overflow
+  if {$y < $east_y0} { return hub }
+  if {$x < $east_x0} { return "west strip" }
+  if {$x >= $east_x1} { return "east strip" }
+  if {$y >= $north_y0} { return "north band" }
+  return "channels, margins"
 }
-close $marker
-puts $stream "Overflow of the congestion markers by region"
-foreach region {"south strip" hub "west strip" "east strip" "over the tiles" "channels, margins"} {
-  puts $stream [format "%-16s %8d" $region [expr {[dict exists $regions $region] ? [dict get $regions $region] : 0}]]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set regions {"south strip" hub "west strip" "east strip" "north band" "over the tiles" "channels, margins" notch}
+set routing_layers {M2 M3 M4 M5 M6 M7}
+set column_count [expr {[llength $grid_x] - 1}]
+set row_count [expr {[llength $grid_y] - 1}]
+set region_rows {}
+for {set j 0} {$j < $row_count} {incr j} {
+  set y [ord::dbu_to_microns [expr {([lindex $grid_y $j] + [lindex $grid_y [expr {$j + 1}]]) / 2}]]
+  set row {}
+  for {set i 0} {$i < $column_count} {incr i} {
+    set x [ord::dbu_to_microns [expr {([lindex $grid_x $i] + [lindex $grid_x [expr {$i + 1}]]) / 2}]]
+    lappend row [region_of $x $y]
+  }
+  lappend region_rows $row
+}
+set overflow [dict create]
+foreach name $routing_layers {
+  set layer [$tech findLayer $name]
+  for {set j 0} {$j < $row_count} {incr j} {
+    set row [lindex $region_rows $j]
+    for {set i 0} {$i < $column_count} {incr i} {
+      set excess [expr {int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+      if {$excess > 0} {
+        dict incr overflow [lindex $row $i],$name $excess
+      }
+    }
+  }
+}
+puts $stream "Overflow by region and layer, from the usage of each gcell"
+puts $stream [format "%-18s %s %8s" region [join [lmap name $routing_layers {format %7s $name}] " "] total]
+foreach region $regions {
+  set row {}
+  set total 0
+  foreach name $routing_layers {
+    set value [expr {[dict exists $overflow $region,$name] ? [dict get $overflow $region,$name] : 0}]
+    lappend row [format %7d $value]
+    incr total $value
+  }
+  puts $stream [format "%-18s %s %8d" $region [join $row " "] $total]
 }
 puts $stream ""
+
+# the notch is outside the die; a guide in it is a route that global routing could not keep out. A gcell
+# that straddles the notch's edge does not count.
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set notch_x1 [expr {[$notch xMax] - $gcell}]
+set notch_y0 [expr {[$notch yMin] + $gcell}]
+set notch_nets {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMin] < $notch_x1 && [$box yMax] > $notch_y0} {
+      lappend notch_nets [$net getName]
+      break
+    }
+  }
+}
+puts $stream "Nets with a route guide in the notch: [llength $notch_nets][expr {[llength $notch_nets] ? " ([lrange $notch_nets 0 4])" : ""}]"
+puts $stream ""
+
 puts $stream "Nets crossing each cut of the track budget, from the global route"
 puts $stream [format "%-16s %8s %8s  %s" cut budget routed "routed by layer"]
 set index 0
@@ -135,3 +198,9 @@ foreach cut $cuts {
 puts $stream ""
 puts $stream "Both counts include the chain hop. A net counts once at a cut, also where it crosses on two layers."
 close $stream
+
+# timing with the parasitics of the global route
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] timing_report.tcl]
+write_timing_report $reports/timing_route.txt \
+  "Timing of llr_top after global route, func mode, clocks ideal, parasitics from the global route"

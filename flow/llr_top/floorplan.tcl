@@ -88,6 +88,10 @@ set core [list $inset $inset \
 initialize_floorplan -die_area $die -core_area $core -site $site
 source $tracks_script
 
+# the notch lies outside the die and has no rows; the blockage keeps placement out of it as well
+set notch [list 0 [ord::microns_to_dbu $south_height] [ord::microns_to_dbu $east_west_edge] [ord::microns_to_dbu $die_top]]
+odb::dbBlockage_create $block {*}$notch
+
 # tiles: R0 along the south, MY and R0 alternating up the east so that each chain hop runs down one side strip
 for {set t 0} {$t < 12} {incr t} {
   if {$t < 8} {
@@ -186,9 +190,26 @@ proc port_names {args} {
 set samples [port_names sample_valid sample_data*]
 set samples_end [place_edge_pins $samples M5 south $edge_margin [expr {$edge_margin + 3 * 0.048 * [llength $samples]}]]
 
-# LLRs leave at the north end of the eastern leg
-place_edge_pins [port_names llr_valid llr_data* llr_decision*] M5 north \
-  [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
+# LLRs leave at the north end of the eastern leg, each tile's bits above the side strip that their trip runs
+# up. The trips of tiles 8 and 10 (MY) run up the west strip and those of 9 and 11 up the east one, and the
+# southern leg alternates, so that each strip carries half of the LLRs.
+set llr_pins {}
+foreach tile {0 2 4 6 8 10 - 1 3 5 7 9 11} {
+  if {$tile eq "-"} {
+    lappend llr_pins llr_valid
+    continue
+  }
+  for {set bit [expr {40 * $tile}]} {$bit < 40 * ($tile + 1)} {incr bit} {
+    lappend llr_pins "llr_data\[$bit\]"
+  }
+  for {set bit [expr {8 * $tile}]} {$bit < 8 * ($tile + 1)} {incr bit} {
+    lappend llr_pins "llr_decision\[$bit\]"
+  }
+}
+if {[lsort $llr_pins] ne [lsort [port_names llr_*]]} {
+  error "the LLR pin order does not hold every llr_* port once"
+}
+place_edge_pins $llr_pins M5 north [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
 
 # APB under the hub
 place_edge_pins [port_names pclk presetn apb_*] M5 south \
@@ -215,6 +236,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # power grid
 source [file join [file dirname [info script]] pdn.tcl]
 
+# trip and hub registers
+source [file join [file dirname [info script]] place_pipeline.tcl]
+
 # floorplan summary
 set stream [open $reports/floorplan.txt w]
 puts $stream [format "die: L-shaped, %.2f x %.2f um, notch %.2f x %.2f um at the north-west" \
@@ -229,6 +253,9 @@ for {set t 0} {$t < 12} {incr t} {
   set box [$inst getBBox]
   puts $stream [format "u_tile_%-2d %-3s %9.3f %9.3f" $t [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
+puts $stream ""
+puts $stream "Registers fixed before global placement, by set (count, extent in um):"
+puts $stream [join $pipeline_summary \n]
 close $stream
 
 # routing layers, kept in the database for the checks that read it

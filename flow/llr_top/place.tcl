@@ -33,15 +33,52 @@ set netlist_cells [count_cells]
 global_placement -density $target_utilization -pad_left 1 -pad_right 1 -bin_grid_count 256
 estimate_parasitics -placement
 
+# a cell that drives a long wire does so through a strong buffer beside it. The repeater planner spaces the
+# repeaters of a net by the strength of its original driver, which behind a scan flop gives one every 50 um
+# and fills the strips with repeaters; behind this buffer they come about every 150 um.
+set long_wire 200
+set drive_buffer BUFx12f_ASAP7_75t_L
+set driven 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < [ord::microns_to_dbu $long_wire]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $drive_buffer -net [sta::find_net [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name drive -net_name driven
+  incr driven
+}
+puts "long wires given a drive buffer: $driven"
+
 # repair; the scan enable and test mode nets are buffered only while they are not held constant
+estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 200
+repair_design -max_wire_length $long_wire
+
+# repeaters planned in the notch, before legalizing moves them out
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set in_notch {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$x > [$notch xMin] && $x < [$notch xMax] && $y > [$notch yMin] && $y < [$notch yMax]} {
+    lappend in_notch [$inst getName]
+  }
+}
+puts "repeaters planned in the notch: [llength $in_notch] [lrange $in_notch 0 9]"
 detailed_placement
 
-# repeaters that the Steiner trees put in the notch land hundreds of um away after legalizing, so the
-# long wires are repaired once more from the legal placement
+# legalizing moves the repeaters that fall on a tile into the strips beside it, so the long wires are
+# repaired once more from the legal placement
 estimate_parasitics -placement
-repair_design -max_wire_length 200
+repair_design -max_wire_length $long_wire
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 check_placement -verbose
@@ -63,56 +100,20 @@ puts $stream [string trimright [read $synthesized]]
 close $synthesized
 puts $stream ""
 puts $stream "After placement:"
-puts $stream [format "%-24s %8d" "synthesized cells" [dict get $netlist_cells logic]]
-puts $stream [format "%-24s %8d" "added by repair" [expr {[dict get $placed logic] - [dict get $netlist_cells logic]}]]
-puts $stream [format "%-24s %8d" "taps and end caps" [dict get $placed taps]]
-puts $stream [format "%-24s %8d" total [expr {[dict get $placed logic] + [dict get $placed taps]}]]
+puts $stream [format "%-32s %8d" "synthesized cells" [dict get $netlist_cells logic]]
+puts $stream [format "%-32s %8d" "added in placement" [expr {[dict get $placed logic] - [dict get $netlist_cells logic]}]]
+puts $stream [format "%-32s %8d" "  of which drive buffers" $driven]
+puts $stream [format "%-32s %8d" "repeaters planned in the notch" [llength $in_notch]]
+puts $stream [format "%-32s %8d" "taps and end caps" [dict get $placed taps]]
+puts $stream [format "%-32s %8d" total [expr {[dict get $placed logic] + [dict get $placed taps]}]]
 puts $stream ""
 puts $stream [format "Cell area %.0f um2 in %.0f um2 of the top's own rows: utilization %.1f%%." \
   [dict get $placed area] $row_area [expr {100 * [dict get $placed area] / $row_area}]]
 close $stream
 
 # timing: setup at SS, hold at FF, ideal clocks
-proc worst {corner side args} {
-  set paths [find_timing_paths -corner $corner -path_delay $side {*}$args]
-  if {![llength $paths]} {
-    return "no path"
-  }
-  return [format "%.1f ps" [sta::time_sta_ui [[lindex $paths 0] slack]]]
-}
-set stream [open $reports/timing.txt w]
-puts $stream "Timing of llr_top after placement, func mode, clocks ideal, parasitics from placement"
-puts $stream ""
-if {[dict size $tile_liberty]} {
-  puts $stream "The tiles are timed by their Liberty views: [dict values $tile_liberty]."
-} else {
-  puts $stream "The tiles have no Liberty view yet, so no path into or out of a tile is timed."
-}
-puts $stream ""
-puts $stream [format "setup at SS: WNS %.1f ps, TNS %.1f ps" \
-  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
-puts $stream [format "hold at FF: worst %.1f ps, TNS %.1f ps" \
-  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
-puts $stream ""
-puts $stream "Worst setup slack at SS on the trips across the L"
-set trips [list \
-  "samples, west end to the tiles" u_ingress.* u_ingress.* \
-  "LLRs, tiles to the north end" u_egress.* u_egress.* \
-  "branch resolution in the hub" u_resolve.* u_resolve.* \
-  "table derivation to the broadcast registers" u_derive.* u_broadcast.* \
-  "hub to the APB snapshot" u_stats.shadow_* u_apb.snap_* \
-]
-foreach {label from to} $trips {
-  puts $stream [format "  %-48s %s" $label [worst slow max -from [get_cells $from] -to [get_cells $to]]]
-}
-if {[dict size $tile_liberty]} {
-  puts $stream [format "  %-48s %s" "tiles to the hub" [worst slow max -from [get_cells u_tile_*] -to [get_cells {u_resolve.* u_stats.*}]]]
-  puts $stream [format "  %-48s %s" "hub to the tiles" [worst slow max -from [get_cells {u_resolve.* u_broadcast.*}] -to [get_cells u_tile_*]]]
-}
-puts $stream ""
-close $stream
-report_checks -corner slow -path_delay max -group_path_count 3 >> $reports/timing.txt
-report_checks -corner fast -path_delay min -group_path_count 3 >> $reports/timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/timing.txt
+source [file join [file dirname [info script]] timing_report.tcl]
+write_timing_report $reports/timing.txt \
+  "Timing of llr_top after placement, func mode, clocks ideal, parasitics from placement"
 
 write_db $build/3_place.odb

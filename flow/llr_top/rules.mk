@@ -3,7 +3,8 @@ TOP_BUILD ?= build/llr_top
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_UNITS := top_*
 TOP_THREADS := 4
-TOP_TILE_SIZE ?= 101.952 101.52
+TOP_TILE_SIZE ?= 101.952 103.68
+TOP_TILE_FLOORPLAN = $(wildcard $(TILE_BUILD)/2_floorplan.odb)
 TOP_TILE_LEF = $(or $(wildcard $(TILE_BUILD)/llr_tile.lef),$(TOP_BUILD)/llr_tile_standin.lef)
 TOP_TILE_LIBS = $(wildcard $(TILE_BUILD)/llr_tile_SS.lib $(TILE_BUILD)/llr_tile_FF.lib)
 TOP_FLOW := flow/common.tcl flow/scan.tcl flow/llr_top/settings.tcl
@@ -15,7 +16,7 @@ TOP_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/llr_top_place.png $(TOP_BUILD)/reports/congestion.txt
-ci-top: top-place $(TOP_BUILD)/reports/check_floorplan.txt
+ci-top: top-place $(TOP_BUILD)/reports/place_slots.txt $(TOP_BUILD)/reports/check_floorplan.txt
 
 $(TOP_BUILD)/stamps/synth: FORCE
 	$(call stamp,$(TOP_RTL) flow/synth.tcl flow/common.tcl,$(CLOCK_PERIOD) $(TOOL_VERSIONS))
@@ -25,23 +26,27 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	  KEEP_UNITS='$(TOP_UNITS)' WRAPPERS='$(WRAPPERS)' BLACK_BOXES=llr_tile RTL_FILES='$(TOP_RTL)' \
 	  $(YOSYS) -c flow/synth.tcl,$(TOP_BUILD),1_synth)
 
-# stand-in abstract of the tile until the tile flow writes its own
+# stand-in abstract of the tile until the tile flow writes its own: the tile's floorplan once it exists
 $(TOP_BUILD)/stamps/standin: FORCE
-	$(call stamp,rtl/llr_tile.sv flow/llr_top/tile_standin.tcl $(TOP_FLOW),$(TOP_TILE_SIZE) $(TOOL_VERSIONS))
+	$(call stamp,rtl/llr_tile.sv $(TOP_TILE_FLOORPLAN) flow/llr_top/tile_standin.tcl $(TOP_FLOW),$(TOP_TILE_SIZE) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/llr_tile_standin.lef: $(TOP_BUILD)/stamps/standin
-	$(call run,env $(TOP_ENV) STANDIN_LEF=$@ TILE_STANDIN_SIZE='$(TOP_TILE_SIZE)' $(TOP_OPENROAD) flow/llr_top/tile_standin.tcl,$(TOP_BUILD),tile_standin)
+	$(call run,env $(TOP_ENV) STANDIN_LEF=$@ TILE_STANDIN_SIZE='$(TOP_TILE_SIZE)' TILE_FLOORPLAN_DB='$(TOP_TILE_FLOORPLAN)' \
+	  $(TOP_OPENROAD) flow/llr_top/tile_standin.tcl,$(TOP_BUILD),tile_standin)
 
 $(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) FORCE
 	$(call stamp,$(TOP_BUILD)/1_synth.v $(TOP_TILE_LEF) flow/llr_top/floorplan.tcl flow/llr_top/track_budget.tcl \
-	  flow/llr_top/pdn.tcl $(TOP_FLOW),$(TOOL_VERSIONS))
+	  flow/llr_top/pdn.tcl flow/llr_top/place_pipeline.tcl $(TOP_FLOW),$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/floorplan.tcl,$(TOP_BUILD),2_floorplan)
 
+# the floorplan writes the slot map of the registers that it fixes
+$(TOP_BUILD)/slots.tsv: $(TOP_BUILD)/2_floorplan.odb
+
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_BUILD)/2_floorplan.odb flow/llr_top/place.tcl flow/constraints/llr_top.func.sdc \
-	  $(TOP_TILE_LIBS) $(TOP_FLOW),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_BUILD)/2_floorplan.odb flow/llr_top/place.tcl flow/llr_top/timing_report.tcl \
+	  flow/constraints/llr_top.func.sdc $(TOP_TILE_LIBS) $(TOP_FLOW),$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/place.tcl,$(TOP_BUILD),3_place)
@@ -49,9 +54,14 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
 $(TOP_BUILD)/reports/llr_top_place.png: $(TOP_BUILD)/3_place.odb flow/llr_top/image.tcl
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/image.tcl,$(TOP_BUILD),place_image)
 
-# global route of the placement, for congestion against the track budget
-$(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/3_place.odb flow/llr_top/congestion.tcl flow/llr_top/track_budget.tcl
+# global route of the placement, for congestion against the track budget and timing on its parasitics
+$(TOP_BUILD)/reports/congestion.txt: $(TOP_BUILD)/3_place.odb flow/llr_top/congestion.tcl flow/llr_top/track_budget.tcl \
+  flow/llr_top/timing_report.tcl flow/llr_top/settings.tcl
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/congestion.tcl,$(TOP_BUILD),global_route)
+
+# every register that the floorplan fixed is still at its slot
+$(TOP_BUILD)/reports/place_slots.txt: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/slots.tsv flow/check_slots.tcl
+	$(call run,env DATABASE=$< SLOTS=$(TOP_BUILD)/slots.tsv REPORT=$@ $(TOP_OPENROAD) flow/check_slots.tcl,$(TOP_BUILD),place_slots)
 
 # the floorplan and scan check reads every level's databases, so it runs each time
 $(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_BUILD)/3_place.odb FORCE

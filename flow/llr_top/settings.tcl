@@ -13,12 +13,14 @@ set channel 4.32
 set edge_margin 2.16
 set macro_halo 1.08
 set target_utilization 0.58
-set routing_share 0.70
 
-# the first global route kept about half of each leg's buses on the free layer over the tiles and the
-# rest in the strips beside the tiles' pin edges, and placement repair added a quarter to the cell area
-set over_tile_share 0.5
+# placement repair added a quarter to the cell area of the first placement
 set repair_growth 0.25
+
+# share of each layer's tracks that global routing may use. The buses across the L belong on M6 (east-west)
+# and M7 (north-south), which carry no cell pins, so those two get the largest share. M2 to M5 in the strips
+# keep room for pin access, the pipeline registers and the repeaters.
+set layer_share {M2 0.5 M3 0.5 M4 0.6 M5 0.6 M6 0.85 M7 0.85}
 
 # placement grid steps that keep tile pins on the top's M4 and M5 tracks
 set grid_x 0.432

@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set output $::env(STANDIN_LEF)
+
+# once the tile is floorplanned, its abstract has the real die and pins, blocked as the final abstract will be
+set tile_floorplan [expr {[info exists ::env(TILE_FLOORPLAN_DB)] ? $::env(TILE_FLOORPLAN_DB) : ""}]
+if {$tile_floorplan ne "" && [file exists $tile_floorplan]} {
+  read_db $tile_floorplan
+  write_abstract_lef -bloat_occupied_layers $output
+  set die [[ord::get_db_block] getDieArea]
+  puts [format "stand-in [file tail $output]: abstract of %s, %.3f x %.3f um" $tile_floorplan \
+    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+  exit
+}
+
+# otherwise a block of the given size with the pins spread along their edges
 lassign $::env(TILE_STANDIN_SIZE) width height
 
 # tile ports from the RTL

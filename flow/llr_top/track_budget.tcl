@@ -15,7 +15,7 @@ foreach mterm [$tile_master getMTerms] {
 }
 dict with per_tile {}
 
-# usable tracks per um of width, after straps and at the routing share
+# usable tracks per um of width, after the straps and at each layer's share
 proc strap_loss {layer region} {
   if {![info exists ::strap($layer)] || ($layer eq "M6" && $region ne "tile")} { return 0.0 }
   set pitch [ord::dbu_to_microns [[$::tech findLayer $layer] getPitch]]
@@ -24,18 +24,20 @@ proc strap_loss {layer region} {
 }
 proc tracks_per_um {region layers} {
   set total 0.0
-  foreach {layer share} $layers {
+  foreach layer $layers {
     set pitch [ord::dbu_to_microns [[$::tech findLayer $layer] getPitch]]
-    set total [expr {$total + $share * (1.0 - [strap_loss $layer $region]) / $pitch}]
+    set total [expr {$total + [dict get $::layer_share $layer] * (1.0 - [strap_loss $layer $region]) / $pitch}]
   }
-  return [expr {$total * $::routing_share}]
+  return $total
 }
+set over_tile_horizontal [tracks_per_um tile M6]
+set over_tile_vertical [tracks_per_um tile M7]
+set strip_horizontal [tracks_per_um strip {M2 M4 M6}]
+set strip_vertical [tracks_per_um strip {M3 M5 M7}]
 
-# cell pins and rails take about half of M2 and M3 where the strips have rows
-set over_tile_horizontal [tracks_per_um tile [list M6 $over_tile_share]]
-set over_tile_vertical [tracks_per_um tile [list M7 $over_tile_share]]
-set strip_horizontal [tracks_per_um strip {M2 0.5 M4 1.0 M6 1.0}]
-set strip_vertical [tracks_per_um strip {M3 0.5 M5 1.0 M7 1.0}]
+# the strips are held at the limit: beside the buses they hold every trip register and its repeaters
+set south_strip [expr {floor($strip_limit / $grid_y) * $grid_y}]
+set side_strip [expr {floor($strip_limit / $grid_x) * $grid_x}]
 
 # southern leg: cut k lies in the channel east of tile k
 set south_rows {}
@@ -49,8 +51,8 @@ for {set k 0} {$k < 8} {incr k} {
   set south_worst [expr {max($south_worst, $total)}]
 }
 set south_capacity_tile [expr {int($tile_height * $over_tile_horizontal)}]
-set south_needed [expr {max(0.0, ($south_worst - $south_capacity_tile) / $strip_horizontal)}]
-set south_strip [expr {max(4 * $grid_y, ceil($south_needed / $grid_y) * $grid_y)}]
+set south_capacity_strip [expr {int($south_strip * $strip_horizontal)}]
+set south_capacity [expr {$south_capacity_tile + $south_capacity_strip}]
 
 # eastern leg: cut j lies above tile j; LLRs of every tile below go north
 set east_rows {}
@@ -65,13 +67,11 @@ for {set j 7} {$j < 11} {incr j} {
   set east_worst [expr {max($east_worst, $total)}]
 }
 set east_capacity_tile [expr {int($tile_width * $over_tile_vertical)}]
+set east_capacity_strip [expr {int($side_strip * $strip_vertical)}]
+set east_capacity [expr {$east_capacity_tile + 2 * $east_capacity_strip}]
 set hop_needed [expr {$chain / $strip_vertical}]
-set east_needed [expr {max($hop_needed, ($east_worst + $chain - $east_capacity_tile) / (2 * $strip_vertical))}]
-set side_strip [expr {ceil($east_needed / $grid_x) * $grid_x}]
 
-set closes [expr {$south_strip <= $strip_limit && $side_strip <= $strip_limit}]
-set south_strip [expr {min($south_strip, floor($strip_limit / $grid_y) * $grid_y)}]
-set side_strip [expr {min($side_strip, floor($strip_limit / $grid_x) * $grid_x)}]
+set closes [expr {$south_worst <= $south_capacity && $east_worst + $chain <= $east_capacity && $chain <= $east_capacity_strip}]
 
 # report
 set stream [open $reports/track_budget.txt w]
@@ -80,12 +80,13 @@ puts $stream ""
 puts $stream [format "The tile is %.2f um wide and %.2f um high (%s)." $tile_width $tile_height [file tail $tile_lef]]
 puts $stream "Per tile it has $samples sample pins, $table table pins, $llr LLR pins, $resolve map and entry pins,"
 puts $stream "$control reset and scan pins, and a chain hop of $chain pins to the next tile."
-puts $stream "Tracks are counted at [expr {int($routing_share * 100)}]% of those left after the power straps. Over a tile"
-puts $stream "only M6 (east-west) and M7 (north-south) are free, since the tile obstructs M1 to M5, and only"
-puts $stream "[expr {int($over_tile_share * 100)}]% of them is counted: the global route keeps the rest of each bus in the strips beside"
-puts $stream "the tiles' pin edges. Where the strips have rows, half of M2 and M3 is left to cell pins and rails."
+puts $stream "Tracks are counted after the power straps, at the share of each layer that global routing may use:"
+puts $stream "[join [lmap {layer share} $layer_share {format "%s %d%%" $layer [expr {int(round($share * 100))}]}] {, }]."
+puts $stream "Over a tile only M6 (east-west) and M7 (north-south) are free, since the tile obstructs M1 to M5."
 puts $stream [format "That gives %.1f tracks per um over a tile and %.1f per um of strip, east-west," $over_tile_horizontal $strip_horizontal]
-puts $stream [format "and %.1f and %.1f north-south." $over_tile_vertical $strip_vertical]
+puts $stream [format "and %.1f and %.1f north-south. The south strip is %.2f um and each side strip %.2f um," \
+  $over_tile_vertical $strip_vertical $south_strip $side_strip]
+puts $stream [format "the widest on the placement grid within the %.0f um limit." $strip_limit]
 puts $stream ""
 puts $stream "Southern leg, signals crossing each channel"
 puts $stream [format "%-16s %8s %6s %6s %8s %8s %6s" cut samples table LLRs resolve control total]
@@ -93,8 +94,10 @@ foreach row $south_rows {
   puts $stream [format "%-16s %8d %6d %6d %8d %8d %6d" {*}$row]
 }
 puts $stream ""
-puts $stream [format "The worst cut carries %d signals. M6 over the tile row gives %d tracks, so %.1f um of" $south_worst $south_capacity_tile $south_needed]
-puts $stream [format "south strip (M2, M4, M6) take the rest. The south strip is %.2f um." $south_strip]
+puts $stream [format "The worst cut carries %d signals against %d tracks: %d on M6 over the tile row and %d in the" \
+  $south_worst $south_capacity $south_capacity_tile $south_capacity_strip]
+puts $stream "south strip (M2, M4, M6). A bus that ends at a tile's south pins reaches them from M6 over the tile"
+puts $stream "through M7 drops, or from the strip below."
 puts $stream [format "The chain hop crosses each channel straight on M4 between facing pins: %d wires against %d" $chain [expr {int($tile_height / 0.048)}]]
 puts $stream "M4 tracks along the tile's edge."
 puts $stream ""
@@ -104,14 +107,15 @@ foreach row $east_rows {
   puts $stream [format "%-16s %8d %6d %6d %8d %8d %6d" {*}$row]
 }
 puts $stream ""
-puts $stream [format "With the chain hop the worst cut carries %d signals. M7 over the tile gives %d tracks." [expr {$east_worst + $chain}] $east_capacity_tile]
-puts $stream [format "Each hop runs down one side strip, so a side strip must hold %d wires on M3, M5 and M7:" $chain]
-puts $stream [format "%.1f um. The whole cut needs %.1f um a strip. Each side strip is %.2f um." $hop_needed $east_needed $side_strip]
+puts $stream [format "With the chain hop the worst cut carries %d signals against %d tracks: %d on M7 over the" \
+  [expr {$east_worst + $chain}] $east_capacity $east_capacity_tile]
+puts $stream [format "tile and %d in each side strip (M3, M5, M7). Each hop runs down one side strip, where its %d wires" \
+  $east_capacity_strip $chain]
+puts $stream [format "need %.1f um of the %.2f um." $hop_needed $side_strip]
 puts $stream ""
 if {$closes} {
-  puts $stream [format "The budget closes within the %.0f um strip limit." $strip_limit]
+  puts $stream "The budget closes at every cut."
 } else {
-  puts $stream [format "The budget does not close within the %.0f um strip limit; the strips are held at the limit," $strip_limit]
-  puts $stream "and the table would have to be sent in four beats."
+  puts $stream "The budget does not close at every cut; the table would have to be sent in four beats."
 }
 close $stream

@@ -1,0 +1,290 @@
+set dbu [$block getDefUnits]
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [[$block getCoreArea] yMin]
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+# row segments and the fixed cells in them, by row index
+set segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [expr {([$box yMin] - $core_y0) / $row_dbu}] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  for {set index [expr {([$box yMin] - $core_y0) / $row_dbu}]} {$index * $row_dbu + $core_y0 < [$box yMax]} {incr index} {
+    dict lappend occupied $index [list [$box xMin] [$box xMax]]
+  }
+}
+
+# nearest free position in one row for a cell of the given width, or nothing
+proc free_in_row {index x width} {
+  global segments occupied site_dbu
+  if {![dict exists $segments $index]} {
+    return ""
+  }
+  set taken [expr {[dict exists $occupied $index] ? [lsort -integer -index 0 [dict get $occupied $index]] : {}}]
+  set best ""
+  foreach segment [dict get $segments $index] {
+    lassign $segment left right
+    set start $left
+    foreach range [concat $taken [list [list $right $right]]] {
+      lassign $range from to
+      set stop [expr {min($from, $right)}]
+      if {$stop - $start >= $width} {
+        set candidate [expr {min(max($x, $start), $stop - $width)}]
+        set candidate [expr {$left + (($candidate - $left) / $site_dbu) * $site_dbu}]
+        if {$candidate < $start} {
+          incr candidate $site_dbu
+        }
+        if {$candidate + $width <= $stop && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+          set best $candidate
+        }
+      }
+      set start [expr {max($start, $to)}]
+      if {$start >= $right} break
+    }
+  }
+  return $best
+}
+
+# a flop goes to the free site nearest its target, with room left beside it for wiring
+set slots {}
+proc place_flop {inst x y gap group} {
+  global core_y0 row_dbu site_dbu segments occupied slots
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set x [expr {$x - $width / 2}]
+  set home [expr {int(floor(($y - $core_y0) / double($row_dbu)))}]
+  set best ""
+  for {set step 0} {$step < 2000} {incr step} {
+    if {$best ne "" && ($step - 1) * $row_dbu > [lindex $best 0]} break
+    foreach index [lsort -unique [list [expr {$home + $step}] [expr {$home - $step}]]] {
+      set found [free_in_row $index $x $width]
+      if {$found eq ""} continue
+      set cost [expr {abs($found - $x) + abs($index - $home) * $row_dbu}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index $found]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "place_pipeline: no free site for [$inst getName]"
+  }
+  lassign $best cost index found
+  foreach segment [dict get $segments $index] {
+    lassign $segment left right orient
+    if {$found >= $left && $found < $right} break
+  }
+  dict lappend occupied $index [list [expr {$found - $gap * $site_dbu}] [expr {$found + $width + $gap * $site_dbu}]]
+  $inst setOrient $orient
+  $inst setLocation $found [expr {$core_y0 + $index * $row_dbu}]
+  $inst setPlacementStatus FIRM
+  lappend slots [list [$inst getName] $found [expr {$core_y0 + $index * $row_dbu}] $orient $group]
+}
+
+# a register set as a block of columns around its centre, bits in order down each column
+proc block_shape {flops gap} {
+  set count [llength $flops]
+  set pitch [expr {[[[lindex $flops 0] getMaster] getWidth] + 2 * $gap * $::site_dbu}]
+  set columns [expr {max(1, round(sqrt($count * $::row_dbu / double($pitch))))}]
+  return [list $columns [expr {int(ceil($count / double($columns)))}] $pitch]
+}
+proc place_block {flops x y gap group} {
+  lassign [block_shape $flops $gap] columns rows pitch
+  set index 0
+  foreach flop $flops {
+    set column [expr {$index / $rows}]
+    set row [expr {$index % $rows}]
+    place_flop $flop [expr {round($x + ($column - ($columns - 1) / 2.0) * $pitch)}] \
+      [expr {round($y + (($rows - 1) / 2.0 - $row) * $::row_dbu)}] $gap $group
+    incr index
+  }
+}
+
+proc center {boxes} {
+  set x 0.0
+  set y 0.0
+  foreach box $boxes {
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $boxes])}] [expr {round($y / [llength $boxes])}]]
+}
+proc tile_pins {tile pattern} {
+  set boxes {}
+  foreach iterm [[[ord::get_db_block] findInst u_tile_$tile] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  return [center $boxes]
+}
+proc port_pin {name} {
+  return [center [list [[[ord::get_db_block] findBTerm $name] getBBox]]]
+}
+
+# trip and hub registers by name, in the tile's pin order: valid, then data, then decisions
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_ingress\.input_(valid|data)(?:\[(\d+)\])?\$} $name -> field bit]} {
+    set group input
+  } elseif {[regexp {^u_egress\.llr_(valid|data|decision)(?:\[(\d+)\])?\$} $name -> field bit]} {
+    set group output
+  } elseif {[regexp {^u_(?:ingress|egress)\.g_tile\[(\d+)\]\.(distribution|feed|collection|gather)_(valid|data|decision)(?:\[(\d+)\])?\$} $name -> tile stage field bit]} {
+    set group "$stage $tile"
+  } elseif {[regexp {^u_resolve\.([a-z_]+)(?:\[(\d+)\])?\$} $name -> field bit]} {
+    set group resolve
+  } else {
+    continue
+  }
+  dict lappend registers $group [list [lsearch {valid data decision} $field] $field [expr {$bit eq "" ? 0 : $bit}] $inst]
+}
+foreach stage {distribution feed collection gather} {
+  for {set tile 0} {$tile < 12} {incr tile} {
+    if {![dict exists $registers "$stage $tile"]} {
+      error "place_pipeline: no $stage register for tile $tile"
+    }
+  }
+}
+foreach group {input output resolve} {
+  if {![dict exists $registers $group]} {
+    error "place_pipeline: no $group registers"
+  }
+}
+
+# synthesis merges the valid registers of a stage that are equal in every tile. The shared one is left to
+# global placement, which puts it between its loads, since no single tile's site serves all of them.
+proc stage_flops {group} {
+  global registers shared_valid
+  set flops {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 [dict get $registers $group]]]] {
+    lassign $entry order field bit inst
+    if {$field eq "valid" && [lindex $group 0] in $shared_valid} continue
+    lappend flops $inst
+  }
+  return $flops
+}
+set shared_valid {}
+foreach stage {distribution feed collection gather} {
+  set valids 0
+  for {set tile 0} {$tile < 12} {incr tile} {
+    incr valids [llength [lsearch -all -index 1 [dict get $registers "$stage $tile"] valid]]
+  }
+  if {$valids < 12} {
+    lappend shared_valid $stage
+  }
+}
+
+# regions of the L
+set halo [dbu $macro_halo]
+set strip_top [dbu $tile_row_y]
+set strip_middle [expr {$strip_top / 2}]
+set leg_west [dbu $east_west_edge]
+set leg_east [dbu $east_east_edge]
+set east_tile_west [dbu $east_tile_x]
+set east_tile_east [expr {$east_tile_west + [dbu $tile_width]}]
+set west_strip_x [expr {($leg_west + $east_tile_west) / 2}]
+set east_strip_x [expr {($east_tile_east + $leg_east) / 2}]
+set leg_middle [expr {($leg_west + $leg_east) / 2}]
+
+# input registers at the west end, each below its sample pin
+foreach flop [stage_flops input] {
+  set field [string map {input_ sample_} [regsub {^u_ingress\.} [string map {\\ {}} [$flop getName]] {}]]
+  regsub {\$.*$} $field {} port
+  lassign [port_pin $port] x y
+  place_flop $flop $x [expr {$core_y0 + $row_dbu / 2}] 2 input
+}
+set input_center [center [lmap flop [stage_flops input] {$flop getBBox}]]
+
+# output registers at the north end, each below its LLR pin
+set output_center [dict create]
+foreach flop [stage_flops output] {
+  regsub {\$.*$} [regsub {^u_egress\.} [string map {\\ {}} [$flop getName]] {}] {} port
+  lassign [port_pin $port] x y
+  place_flop $flop $x [expr {[dbu $die_top] - $row_dbu}] 2 output
+  if {[regexp {^llr_(data|decision)\[(\d+)\]$} $port -> field bit]} {
+    dict lappend output_center [expr {$bit / ($field eq "data" ? 40 : 8)}] [$flop getBBox]
+  }
+}
+
+# feed and collection registers beside each tile's sample and LLR pins: in the south strip below a tile
+# of the southern leg, in the hub or the nearer side strip beside the channel below a tile of the eastern leg
+set block_center [dict create]
+foreach {stage pins} {feed sample_* collection llr_*} {
+  for {set tile 0} {$tile < 12} {incr tile} {
+    set flops [stage_flops "$stage $tile"]
+    lassign [tile_pins $tile $pins] x y
+    if {$tile < 8} {
+      set rows [lindex [block_shape $flops 2] 1]
+      set y [expr {$strip_top - $halo - ($rows / 2 + 1) * $row_dbu}]
+    } else {
+      set y [expr {$y - [dbu $channel] / 2}]
+    }
+    place_block $flops $x $y 2 "$stage $tile"
+    dict set block_center "$stage $tile" [center [lmap flop $flops {$flop getBBox}]]
+  }
+}
+
+# distribution registers halfway along the south strip for the southern leg. A trip that turns the corner
+# has its middle register in the hub, below the side strip of its feed registers: the repeater planner
+# buffers each register-to-register wire along the straight line between its ends, and any other site would
+# put that line across the notch.
+for {set tile 0} {$tile < 12} {incr tile} {
+  lassign [dict get $block_center "feed $tile"] x y
+  if {$tile < 8} {
+    set x [expr {([lindex $input_center 0] + $x) / 2}]
+  } elseif {$x < $leg_middle} {
+    set x $west_strip_x
+  } else {
+    set x $east_strip_x
+  }
+  place_block [stage_flops "distribution $tile"] $x $strip_middle 2 "distribution $tile"
+}
+
+# gather registers: for the southern leg in the hub, below the side strip nearer the tile's LLR pins at the
+# north end; for the eastern leg halfway up from the collection registers
+for {set tile 0} {$tile < 12} {incr tile} {
+  lassign [center [dict get $output_center $tile]] output_x output_y
+  if {$tile < 8} {
+    set x [expr {$output_x < $leg_middle ? $west_strip_x : $east_strip_x}]
+    set y $strip_middle
+  } else {
+    lassign [dict get $block_center "collection $tile"] x y
+    set y [expr {($y + $output_y) / 2}]
+  }
+  place_block [stage_flops "gather $tile"] $x $y 2 "gather $tile"
+}
+
+# branch resolution: map capture, prefix and state registers together in the middle of the hub, spaced
+# for the prefix logic between them
+place_block [stage_flops resolve] $leg_middle [dbu [expr {$hub_height / 2}]] 6 resolve
+
+# slot map
+set stream [open $build/slots.tsv w]
+puts $stream "instance\tx_um\ty_um\torientation"
+foreach slot $slots {
+  lassign $slot name x y orient
+  puts $stream [format "%s\t%.3f\t%.3f\t%s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
+}
+close $stream
+
+# summary by register set
+set pipeline_summary {}
+set by_group [dict create]
+foreach slot $slots {
+  dict lappend by_group [lindex $slot 4] [list [lindex $slot 1] [lindex $slot 2]]
+}
+foreach group [lsort -dictionary [dict keys $by_group]] {
+  set points [dict get $by_group $group]
+  set xs [lmap point $points {expr {[lindex $point 0] / double($dbu)}}]
+  set ys [lmap point $points {expr {[lindex $point 1] / double($dbu)}}]
+  lappend pipeline_summary [format "%-16s %5d  x %7.2f to %7.2f  y %7.2f to %7.2f" $group [llength $points] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+puts "place_pipeline: [llength $slots] registers at their slots[expr {[llength $shared_valid] ? ", shared valid registers of $shared_valid left to placement" : ""}]"
