@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS for setup (scan flip-flops, 5% OCV, 30 ps uncertainty) and at FF for hold, with ideal clocks before the clock tree. Area is the placed standard-cell area. No run has reached detailed routing, so there is no DRC count.
+One row for each run that decided something. Timing is at SS for setup (scan flip-flops, 5% OCV, 30 ps uncertainty) and at FF for hold, with ideal clocks before the clock tree. Area is the placed standard-cell area. Only the tile's routed trial has reached detailed routing; its DRC count is the router's own, and no DRC deck has been run.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,16 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - tile_place.rst
+   * - ``tile_route_trial``
+     - tile (copy of ``tile_place_2``)
+     - detailed route
+     - -31.6
+     - -397
+     - 8.0
+     - 0
+     - 0 router violations
+     - 6,618
+     - tile_route_trial.rst
    * - ``signoff_mut_top1``
      - top
      - RTL: coverage and mutants

@@ -12,17 +12,18 @@ The placed tile (run `tile_place_3`): the scripted symbol-pipeline registers in 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -29.6 ps (ideal clock); top placed: WNS -723 ps | `tile_place_3`, `top_place_1`; 8e5fee7 |
-| hold, SS and FF | met, 8 ps uncertainty | tile placed: -8.9 ps at FF before the clock tree | `tile_place_3` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -29.6 ps (ideal clock); tile routed trial: -31.6 ps with extracted parasitics; top placed: WNS -723 ps | `tile_place_3`, `tile_route_trial`, `top_place_1`; 8e5fee7 |
+| hold, SS and FF | met, 8 ps uncertainty | tile placed: -8.9 ps at FF before the clock tree; routed trial: +8.0 ps at FF | `tile_place_3`, `tile_route_trial` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 3f42a60 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 3f42a60 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 21.6% after placement; top not counted | `tile_place_3` |
+| SLVT share | at most 32% at each level | tile 21.6% after placement, 27.2% in the routed trial; top not counted | `tile_place_3`, `tile_route_trial` |
 | tile starting utilization | 58% | 57.9% | `tile_place_3` |
 | channels between tiles | at most 12 um | 4.32 um | `top_place_1` |
 | strips | at most 20 um | 19.44, 19.01, 18.98 um | `top_place_1` |
 | static IR drop | 3% (0.5% tile, 2.5% top) | not run | |
-| layers | tile M1-M5; top M1-M7; M8-M9 power | set by the flow; not routed | |
+| skew at port registers | within the kit's 30 ps | tile routed trial: 23.7 ps at SS, 27.4 ps at FF | `tile_route_trial` |
+| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed trial on M2-M5, 0 router violations; top not routed | `tile_route_trial` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,540 (CANDIDATES = 3); top 54,671 | `synthesis_count` |
 | sign-off | SIGNOFF PASS at tile and top | not run: no routed layout | |
 
