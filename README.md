@@ -36,7 +36,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's placement: -723 ps at SS on the trips across the L and about 222,500 units of global-route overflow in the first run, and -1,701 ps in the second, from the core hold fanning out across the L, which the RTL of commit 75d9302 removes but no placement has checked yet (`runs/top_place_1.rst`, `runs/top_place_2.rst`);
 - the clock trees, routing, GDS and every layout and timing check of `signoff` at both levels (the tile's first clock-tree run was stopped at -47.5 ps when repair stopped converging, `runs/tile_place.rst`);
 - the sizes: the tile and the top are both well above their estimates (`runs/synthesis_count.rst`);
-- three mutants that the bench does not catch (`runs/mutants.rst`);
+- four mutants that the bench does not catch (`runs/mutants.rst`);
 - the port-budget reference against the clock insertion delay (case C3 of `doc/design_review.rst`).
 
 ## Running it
