@@ -41,7 +41,7 @@ Open, each with its figure in `signoff/pending`:
 
 ## Running it
 
-The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan check. It ends with a line `ci: N passed, N failed`. On commit 4b84cc7, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 27 minutes, most of it the tile's placement.
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan check. It ends with a line `ci: N passed, N failed`. On commit a0c095a, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 33 minutes on a loaded machine, most of it the tile's placement.
 
 Other targets: `make tile-place`, `make top-place`, `make tile-route`, `make tile-final`, `make tile-views`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
