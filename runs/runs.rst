@@ -77,6 +77,16 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_place_2.rst
+   * - ``top_place_3``
+     - top
+     - placement (route on the placement before)
+     - -407
+     - -265,750
+     - -179.0
+     - 70,367
+     -
+     -
+     - top_place_3.rst
    * - ``tile_cts_1``
      - tile
      - clock tree, stopped in repair

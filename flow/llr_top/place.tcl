@@ -49,7 +49,7 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [string match TIE* [[$driver getMaster] getName]]} continue
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell $drive_buffer -net [sta::find_net [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name drive -net_name driven
@@ -62,7 +62,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $long_wire
 
-# repeaters planned in the notch, before legalizing moves them out
+# cells that global placement or the repeater planner put in the notch, before legalizing moves them out
 set notch [[lindex [$block getBlockages] 0] getBBox]
 set in_notch {}
 foreach inst [$block getInsts] {
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     lappend in_notch [$inst getName]
   }
 }
-puts "repeaters planned in the notch: [llength $in_notch] [lrange $in_notch 0 9]"
+puts "cells in the notch before legalizing: [llength $in_notch] [lrange $in_notch 0 9]"
 detailed_placement
 
 # legalizing moves the repeaters that fall on a tile into the strips beside it, so the long wires are
@@ -103,7 +103,7 @@ puts $stream "After placement:"
 puts $stream [format "%-32s %8d" "synthesized cells" [dict get $netlist_cells logic]]
 puts $stream [format "%-32s %8d" "added in placement" [expr {[dict get $placed logic] - [dict get $netlist_cells logic]}]]
 puts $stream [format "%-32s %8d" "  of which drive buffers" $driven]
-puts $stream [format "%-32s %8d" "repeaters planned in the notch" [llength $in_notch]]
+puts $stream [format "%-32s %8d" "in the notch before legalizing" [llength $in_notch]]
 puts $stream [format "%-32s %8d" "taps and end caps" [dict get $placed taps]]
 puts $stream [format "%-32s %8d" total [expr {[dict get $placed logic] + [dict get $placed taps]}]]
 puts $stream ""

@@ -12,7 +12,7 @@ The placed tile (run `tile_place_3`): the scripted symbol-pipeline registers in 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -29.6 ps (ideal clock); tile routed trial: -31.6 ps with extracted parasitics; top placed: WNS -723 ps | `tile_place_3`, `tile_route_trial`, `top_place_1`; 8e5fee7 |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile placed: WNS -29.6 ps (ideal clock); tile routed trial: -31.6 ps with extracted parasitics; top placed: WNS -407 ps | `tile_place_3`, `tile_route_trial`, `top_place_3` |
 | hold, SS and FF | met, 8 ps uncertainty | tile placed: -8.9 ps at FF before the clock tree; routed trial: +8.0 ps at FF | `tile_place_3`, `tile_route_trial` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 3f42a60 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 3f42a60 |
@@ -33,7 +33,7 @@ Closed: the specification and interface description; the bit-exact, cycle-exact 
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's placement: -723 ps at SS on the trips across the L and about 222,500 units of global-route overflow in the first run, and -1,701 ps in the second, from the core hold fanning out across the L, which the RTL of commit 75d9302 removes but no placement has checked yet (`runs/top_place_1.rst`, `runs/top_place_2.rst`);
+- the top's placement: -407 ps at SS after the third run, on three control paths (the `llr_valid` AND across the L, the hub's variance-step fan-out, and valid registers that synthesis merges across tiles), and 70,367 units of global-route overflow in the side strips (`runs/top_place_1.rst` to `runs/top_place_3.rst`);
 - the clock trees, routing, GDS and every layout and timing check of `signoff` at both levels (the tile's first clock-tree run was stopped at -47.5 ps when repair stopped converging, `runs/tile_place.rst`);
 - the sizes: the tile and the top are both well above their estimates (`runs/synthesis_count.rst`);
 - four mutants that the bench does not catch (`runs/mutants.rst`);
