@@ -355,7 +355,7 @@ Pipeline and latency
 
 A sample accepted in port cycle c leaves with ``llr_valid`` high in cycle c+19. The latency is 19 cycles against the limit of 24. Two register stages carry the samples from the west end to the tiles, and two carry the LLRs from the tiles to the north end, because the trips across the L are up to about 1.4 mm (`Floorplan and clocking`_). The throughput is 48 symbols in every cycle in which ``sample_valid`` is accepted. There is no backpressure.
 
-The valid bit of a cycle travels with it. The tile's map carries it as ``map_valid``, the top's state loop takes the AND of the twelve ``map_valid`` bits, the tiles take ``entry_valid`` as the valid bit of stages 9 to 16, and ``llr_valid`` is the AND of the twelve collected tile ``llr_valid`` bits. This AND is split over stages 18 and 19. The gather stage keeps one valid bit for each group of tiles whose LLRs climb the same side strip (tiles 0, 2, 4 and 6, tiles 1, 3, 5 and 7, tiles 8 and 10, and tiles 9 and 11), and the output register takes the AND of these four bits.
+The valid bit of a cycle travels with it. The tile's map carries it as ``map_valid``, the top's state loop takes the AND of the twelve ``map_valid`` bits, the tiles take ``entry_valid`` as the valid bit of stages 9 to 16, and ``llr_valid`` is the AND of the twelve collected tile ``llr_valid`` bits. This AND is split over stages 18 and 19. The gather stage keeps one valid bit for each of four groups of tiles (tiles 0, 2, 4 and 6, tiles 1, 3, 5 and 7, tiles 8 and 10, and tiles 9 and 11), and the output register takes the AND of these four bits.
 
 Core reset and start-up
 =======================
@@ -497,11 +497,11 @@ Every tile port is registered at one end, so each budget is the share of the cyc
 Top
 ---
 
-The outline is an L. The lane's ADC and clocking macro owns the north-west notch, and no pin faces it. Tiles 0 to 7 stand in R0 along the southern leg from west to east, with channels of at most 12 um. The hub takes the corner, and tiles 8 to 11 stand above it in the eastern leg, tile 8 lowest, in MY, R0, MY and R0, so that each chain hop runs straight down one side strip from one edge to the same edge of the tile below. A strip along the south edge of the southern leg and one on each side of the eastern leg carry the top's pipeline registers and repeaters. The strips are sized by a track budget for each cut: signals crossing the cut against the usable tracks (of those left after the straps, 75% on M2 to M5 and 85% on M6 and M7). Over a tile only M6 and M7 are free.
+The outline is an L. The lane's ADC and clocking macro owns the north-west notch, and no pin faces it. Tiles 0 to 7 stand in R0 along the southern leg from west to east, with channels of at most 12 um. The hub takes the corner, and tiles 8 to 11 stand above it in the eastern leg, tile 8 lowest, in MY, R0, MY and R0, so that each chain hop runs straight down one side strip from one edge to the same edge of the tile below. A strip along the south edge of the southern leg and one on each side of the eastern leg carry the top's pipeline registers, repeaters and the eastern chain hops. The channels of the southern leg are 4.32 um and have no rows. Those of the eastern leg are 8.64 um and keep their rows for the eastern tiles' feed, collection and gather registers and for the repeaters of the trips that run north over the tiles. The strips are sized by a track budget for each cut: signals crossing the cut against the usable tracks (of those left after the straps, 75% on M2 to M5 and 85% on M6 and M7). Over a tile only M6 and M7 are free.
 
-The worst cut of the southern leg (between tile 7 and the hub) carries about 1,170 signals: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carries about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 104.11 x 99.36 um and the hub sized from the top's synthesized area, the floorplan script gave an outline of 1,013.5 x 550.8 um.
+The worst cut of the southern leg (between tile 7 and the hub) carries about 1,170 signals: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carries about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um.
 
-Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge.
+Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), and each eastern tile's distribution registers straight below its feed registers in the hub, so that these trips run north over the tiles on M7 and their repeaters sit in the channels. This leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
 
 Two timing exceptions inside the core clock follow from the function. The table bus has two cycles from the broadcast registers to the tiles: each version stays on the bus for eight cycles, and a tile writes its slicing copy two edges and its distance copy seven edges after the broadcast edge (`Table refresh`_). The bus changes at other edges only while the core is held, and the copies written then are written again by the first load after the hold, before any sample is accepted (`Core reset and start-up`_). Hold is checked on the launching edge. In functional mode ``scan_en`` is held low, so no scan flip-flop takes its scan input, and the setup checks to scan inputs (the tiles' ``scan_in`` among them) apply only in shift mode.
 

@@ -197,8 +197,8 @@ verdict [expr {[lindex $signal_layers(llr_top) end] eq $top_signal_layer && $top
   "flow settings: top signals up to [lindex $signal_layers(llr_top) end]"
 verdict [expr {$top_supply_layer eq "M9" && $tile_supply_layer eq "M5"}] \
   "flow settings: supplies up to $top_supply_layer at the top and $tile_supply_layer in the tile"
-verdict [expr {$channel <= $channel_limit && $channel_limit <= 12.0 && $strip_limit <= 20.0}] \
-  "flow settings: channels of $channel um within $channel_limit, strips within $strip_limit um"
+verdict [expr {max($channel, $repeater_channel) <= $channel_limit && $channel_limit <= 12.0 && $strip_limit <= 20.0}] \
+  "flow settings: channels of $channel and $repeater_channel um within $channel_limit, strips within $strip_limit um"
 
 # tile at floorplan
 set block [open_block $tile_floorplan]

@@ -347,3 +347,33 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - mutants.rst (both bars passed)
+   * - ``top_place_11``
+     - top
+     - placement, trips over the tile column, eastern channels with rows
+     - -35.8
+     - -219
+     -
+     - not routed
+     -
+     - 11,835
+     - top_congestion.rst
+   * - ``top_route_global_6``
+     - top
+     - global route of ``top_place_11``
+     -
+     -
+     -
+     - 26,038
+     -
+     -
+     - top_congestion.rst
+   * - ``top_cts_3``
+     - top
+     - clock tree, gated and plain taps apart, on ``top_place_11``
+     - -146.4
+     - -45,775
+     - -108.0
+     - not routed
+     -
+     -
+     - top_clock.rst

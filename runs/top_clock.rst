@@ -101,3 +101,21 @@ What is open
 Each tap should be balanced on its gated and ungated branches separately, and the pads should sit at the spine's branch points rather than ahead of each tap, so that nearby taps share them.
 
 The spine's delay is an estimate (clock wire model on M5). After routing, the spine runs on the upper layers and is faster, while the pads are cells, so the padding has to be checked and corrected on the routed or globally routed parasitics, which no stage does yet. The clock's insertion of about 900 ps at SS is five times the tile's own, and the 5% derates act on the branches that two ends of a long trip do not share.
+
+Gated and plain taps apart
+==========================
+
+The trunk now gives the clock gates of each 60 um region a tap of their own, so that padding balances the tree behind the gates and the plain registers apart. On the placement ``top_place_11`` (trips over the tile column, ``top_congestion.rst``), ``make top-cts`` gave ``top_cts_3``:
+
+::
+
+    clock trunk: 13 spine buffers, 37 register taps, 12 tile taps
+    clock taps, round 0: mean leaf arrival 99.0 to 861.5 ps, 18.0 ps a pad stage
+    clock taps, round 3: mean leaf arrival 850.4 to 873.5 ps, 19.5 ps a pad stage
+
+    setup at SS  wns   -146.4 ps  tns   -45775.1 ps
+    hold at FF   wns   -108.0 ps  tns   -41280.4 ps
+
+Setup and hold are within a few picoseconds of ``top_cts_2``, so separating the gated branches was not what limits the top. The worst paths show what does. A map from tile 1 into the hub (-79.7 ps on this path) has a launching clock of 691 ps and a capturing clock of 737 ps after the edge, and the two share only the root buffer, so the 5% derates count on almost all of both. Padding is most of each: ten pad stages ahead of tile 1's tap, and fifteen ahead of the hub tap, whose first pad alone takes 182 ps at SS because it is the far end of a branch net that feeds every tap of the hub over long wires. A hold path from tile 7 into the statistics hub has 23 pad stages on the launching side.
+
+What follows from this: the pads should be few and shared, the first stage after a branch buffer should be strong enough for its wire, and the trunk's own delay (about 76 ps for each 120 um stage at SS on the M5 estimate) should come down, since every picosecond of clock that two ends of a trip do not share costs a tenth of itself in derates. The trips that fail after the tree are the maps into the hub (-138.0 ps), the samples' first trip (-85.5 ps) and the table and entry states out of the hub (-83.3 ps); inside the hub the worst is a divider at -137.7 ps after repair.

@@ -65,3 +65,41 @@ The share of M2 to M5 was raised to the platform's 75% (the tile routes clean wi
 A run with 90% of M3 and 85% of M5 gave 36,311, and the alternative global router (``global_route -use_cugr``, stand-in placement) 178,004. M7 carries 19% of its capacity over the whole die. At each eastern cut the strips carry M3 and M5 routes for about 1,750 nets, while M7 over the tile (about 1,270 usable tracks) takes only some 660. The strips hold the 640-wire chain hop beside, by the floorplan's own choice, the trips of the southern tiles' LLRs from the gather registers in the hub to the north end, about 200 a strip. The layer shares cannot move those routes: the fix has to put the long trips' ends, and their repeaters, where the straight line between them runs over the tiles.
 
 Lowering M3 to 60% and M5 to 40% on the same placement (``top_place_10``) to push routes out of the strips gave 43,948: M7 rose from 19% to 26% of its capacity, but M5 still overflowed by 20,485 and M7 by 12,709, and M3 and M6 took 2,395 and 5,197 more. A cross-section through the middle of tile 9 after the 75% run shows the cause, one 0.57 um gcell at a time: in the west strip M3 is at 15 of 16 tracks and M5 at 12 of 12, while over the tile M7 carries 2 to 6 of its 9. The next attempt is on the placement side: the southern tiles' LLR bits leave above the tile column of the eastern leg rather than above the strips, their gather registers sit in the hub below those pins, and the repeaters of these trips go into the channels between the eastern tiles, so that the straight line between a trip's ends runs over the tiles on M7.
+
+Trips over the tile column
+==========================
+
+On the placement with the rebuilt tile (commit 8f6322c), a count of the nets that cross the middle of tile 9 showed where the strips' load came from. Of about 1,700 nets, 567 had every pin in a side strip: the LLR trips from the gather registers, which sat in the hub below the strips, to the output registers below LLR pins that stood above the strips (382), the eastern tiles' collection and distribution trips (160), and the repeaters that the legalizer had moved off the tiles into the strips. The floorplan and placement were changed so that these trips keep to the tile column:
+
+- the LLR pins stand above the eastern tile column, in tile order;
+- each tile's gather registers are placed straight below its LLR pins, in the hub for the southern leg and in the nearest eastern channel for the eastern leg, and each eastern tile's distribution registers straight below its feed registers;
+- the eastern channels are 8.64 um (4.32 um before) and keep their rows, and before each legalization the cells that lie on an eastern tile are moved straight north or south into the middle of the nearer channel;
+- the north band is sized for three flops an LLR port over the tile column's width (10.80 um), after a first try at 6.48 um stopped legalization on 211 cells of the output stage.
+
+The outline is now 990.14 x 578.88 um. The placement ``top_place_11`` (``make top-place`` at 4 threads) ended at WNS -35.8 ps and TNS -218.6 ps under ideal clocks, every trip met, the worst path inside the hub's dividers. At the middle of tile 9, 1,571 of the 1,708 crossing nets now have all their pins over the tile column, and 14 have all their pins in a strip. Its global route (``top_route_global_6``, 57 minutes):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1714737        745348           43.47%             6 /  0 / 2250
+    M3             2176567        815835           37.48%             1 /  5 / 776
+    M4             1691867        798339           47.19%             3 /  0 / 1766
+    M5             1619882        604686           37.33%             2 /  8 / 10456
+    M6             2313104        725640           31.37%             4 /  1 / 3362
+    M7             3710131        805707           21.72%             1 /  6 / 7428
+    Total         13226288       4495555           33.99%            17 / 20 / 26038
+
+    region                  M2      M3      M4      M5      M6      M7    total
+    south strip           1531       0    1394       0    1613       1     4539
+    hub                      9      82       6      65       9      27      198
+    west strip               0     538       0    4431       0    2228     7197
+    east strip               0       0       0    5691       0    4843    10534
+    over the tiles          52     113     126     263    1511     321     2386
+    channels, margins      655       1     237       1     227       2     1123
+
+The overflow fell from 34,643 to 26,038, and M5 from 21,740 to 10,456. What is left has two causes, which the router's congestion markers (two-dimensional overflow, before layers are assigned) separate:
+
+- In the side strips the two-dimensional overflow is only about 800, all of it in the west strip next to the hub's top edge, where tile 8's chain hop and the statistics logic that spills out of the hub meet. The rest of the strips' overflow arises when layers are assigned: the strips' M5 and M7 overflow while their M3 keeps spare tracks (no M3 overflow in the east strip). The two-dimensional stage counts the strip's M3, M5 and M7 together and so sends more nets down the strips than the layers take.
+- Along the southern leg the south strip overflows on M2, M4 and M6 in two dimensions (5,600). The buses end at the tiles' south-edge pins, so they run along the strip next to the pins, and M6 over the tile row carries only 334 to 565 nets at each cut against about 1,300 tracks. The track budget counted every M6 track over the tiles, but a bus can only use those near the pins without long drops.
+
+The next steps are the plan's own fallback, the table in four beats, which takes about 360 nets off every cut of both legs, and shares for M2 to M4 that match what the layer assignment uses. No detailed routing of the top has been run.

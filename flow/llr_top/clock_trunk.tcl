@@ -119,11 +119,16 @@ proc build_clock_trunk {clock_port} {
     [$branch findITerm A] connect $feed
   }
 
-  # register regions on a grid of the tap spacing; each gets a tap buffer at the centre of its sinks
+  # register regions on a grid of the tap spacing; each gets a tap buffer at the centre of its sinks. Clock
+  # gates get taps of their own, since the tree behind a gate comes later than a plain register's, and
+  # padding can then balance the two apart.
   set regions [dict create]
   foreach iterm $register_sinks {
     lassign [iterm_location $iterm] x y
     set key [expr {int($x / $tap_spacing)}],[expr {int($y / $tap_spacing)}]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      append key ,gated
+    }
     dict lappend regions $key $iterm
   }
   set taps {}

@@ -31,6 +31,7 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
 estimate_parasitics -placement
+puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 
 # taps padded to one leaf arrival at SS, the tiles' through their own insertion delay
@@ -55,6 +56,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # paths, so the kit's delay cells are allowed here and the buffer limit is raised.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

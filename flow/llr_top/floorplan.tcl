@@ -66,14 +66,15 @@ set y [snap [expr {$hub_height + $channel}] $grid_y]
 for {set t 8} {$t < 12} {incr t} {
   lappend tile_x $east_tile_x
   lappend tile_y $y
-  set y [snap [expr {$y + $tile_height + $channel}] $grid_y]
+  set y [snap [expr {$y + $tile_height + $repeater_channel}] $grid_y]
 }
 
-# north band for the output registers
+# north band for the output registers, their hold logic and the last repeaters of the trips, all below
+# the LLR pins over the tile column; three flops' area a port
 set flop [[ord::get_db] findMaster $flop_cell]
 set flop_area [expr {[ord::dbu_to_microns [$flop getWidth]] * [ord::dbu_to_microns [$flop getHeight]]}]
 set llr_ports [llength [get_ports llr_*]]
-set north_band [snap [expr {$edge_margin + 2 * $llr_ports * $flop_area / $target_utilization / $leg_width}] $grid_y]
+set north_band [snap [expr {$edge_margin + 3 * $llr_ports * $flop_area / $target_utilization / $tile_width}] $grid_y]
 set die_top [expr {[lindex $tile_y end] + $tile_height + $north_band}]
 
 # L-shaped die; the lane's ADC and clocking macro owns the north-west notch
@@ -105,7 +106,7 @@ for {set t 0} {$t < 12} {incr t} {
   [$block findInst u_tile_$t] setPlacementStatus FIRM
 }
 
-# rows: none under the tiles or in the channels between them
+# rows: none under the tiles or in the channels of the southern leg
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 proc clear_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
@@ -135,10 +136,6 @@ proc clear_rows {x0 y0 x1 y1} {
 for {set t 0} {$t < 7} {incr t} {
   set x0 [expr {[lindex $tile_x $t] + $tile_width}]
   clear_rows $x0 $tile_row_y [lindex $tile_x [expr {$t + 1}]] [expr {$tile_row_y + $tile_height}]
-}
-for {set k 0} {$k < 3} {incr k} {
-  set y0 [expr {[lindex $tile_y $k] + $tile_height}]
-  clear_rows $east_tile_x $y0 [expr {$east_tile_x + $tile_width}] [lindex $tile_y [expr {$k + 1}]]
 }
 
 # pins, by port name, on the tracks of their layer
@@ -190,14 +187,12 @@ proc port_names {args} {
 set samples [port_names sample_valid sample_data*]
 set samples_end [place_edge_pins $samples M5 south $edge_margin [expr {$edge_margin + 3 * 0.048 * [llength $samples]}]]
 
-# LLRs leave at the north end of the eastern leg, each tile's bits above the side strip that their trip runs
-# up. The trips of tiles 8 and 10 (MY) run up the west strip and those of 9 and 11 up the east one, and the
-# southern leg alternates, so that each strip carries half of the LLRs.
+# LLRs leave at the north end above the eastern tile column, in tile order, so that every trip runs
+# north over the tiles on M7 and leaves the side strips to the chain hops
 set llr_pins {}
-foreach tile {0 2 4 6 8 10 - 1 3 5 7 9 11} {
-  if {$tile eq "-"} {
+for {set tile 0} {$tile < 12} {incr tile} {
+  if {$tile == 6} {
     lappend llr_pins llr_valid
-    continue
   }
   for {set bit [expr {40 * $tile}]} {$bit < 40 * ($tile + 1)} {incr bit} {
     lappend llr_pins "llr_data\[$bit\]"
@@ -209,7 +204,7 @@ foreach tile {0 2 4 6 8 10 - 1 3 5 7 9 11} {
 if {[lsort $llr_pins] ne [lsort [port_names llr_*]]} {
   error "the LLR pin order does not hold every llr_* port once"
 }
-place_edge_pins $llr_pins M5 north [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
+place_edge_pins $llr_pins M5 north $east_tile_x [expr {$east_tile_x + $tile_width}]
 
 # APB under the hub
 place_edge_pins [port_names pclk presetn apb_*] M5 south \
@@ -244,7 +239,7 @@ set stream [open $reports/floorplan.txt w]
 puts $stream [format "die: L-shaped, %.2f x %.2f um, notch %.2f x %.2f um at the north-west" \
   $east_east_edge $die_top $east_west_edge [expr {$die_top - $south_height}]]
 puts $stream [format "southern leg: %.2f um high; eastern leg: %.2f um wide" $south_height $leg_width]
-puts $stream [format "tile: %.2f x %.2f um; channels %.2f um or more" $tile_width $tile_height $channel]
+puts $stream [format "tile: %.2f x %.2f um; channels %.2f um in the southern leg, %.2f um in the eastern leg" $tile_width $tile_height $channel $repeater_channel]
 puts $stream [format "south strip: %.2f um; side strips: %.2f um; north band: %.2f um" $south_strip $side_strip $north_band]
 puts $stream [format "hub: %.2f x %.2f um for %.0f um2 of the top's own cells" $leg_width $hub_height $top_area]
 puts $stream [format "clock entry: x = %.2f um on the south edge" $clock_x]

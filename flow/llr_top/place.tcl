@@ -81,12 +81,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells in the notch before legalizing: [llength $in_notch] [lrange $in_notch 0 9]"
+puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 
-# legalizing moves the repeaters that fall on a tile into the strips beside it, so the long wires are
-# repaired once more from the legal placement
+# the long wires are repaired once more from the legal placement
 estimate_parasitics -placement
 repair_design -max_wire_length $long_wire
+puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -94,6 +95,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_ideal_tile_latency
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -187,10 +187,6 @@ set strip_top [dbu $tile_row_y]
 set strip_middle [expr {$strip_top / 2}]
 set leg_west [dbu $east_west_edge]
 set leg_east [dbu $east_east_edge]
-set east_tile_west [dbu $east_tile_x]
-set east_tile_east [expr {$east_tile_west + [dbu $tile_width]}]
-set west_strip_x [expr {($leg_west + $east_tile_west) / 2}]
-set east_strip_x [expr {($east_tile_east + $leg_east) / 2}]
 set leg_middle [expr {($leg_west + $leg_east) / 2}]
 
 # input registers at the west end, each below its sample pin
@@ -215,7 +211,7 @@ foreach flop [stage_flops output] {
 }
 
 # feed and collection registers beside each tile's sample and LLR pins: in the south strip below a tile
-# of the southern leg, in the hub or the nearer side strip beside the channel below a tile of the eastern leg
+# of the southern leg, in the channel or the hub below a tile of the eastern leg
 set block_center [dict create]
 foreach {stage pins} {feed sample_* collection llr_*} {
   for {set tile 0} {$tile < 12} {incr tile} {
@@ -225,39 +221,43 @@ foreach {stage pins} {feed sample_* collection llr_*} {
       set rows [lindex [block_shape $flops 2] 1]
       set y [expr {$strip_top - $halo - ($rows / 2 + 1) * $row_dbu}]
     } else {
-      set y [expr {$y - [dbu $channel] / 2}]
+      set y [expr {$y - [dbu [expr {$tile == 8 ? $channel : $repeater_channel}]] / 2}]
     }
     place_block $flops $x $y 2 "$stage $tile"
     dict set block_center "$stage $tile" [center [lmap flop $flops {$flop getBBox}]]
   }
 }
 
-# distribution registers halfway along the south strip for the southern leg. A trip that turns the corner
-# has its middle register in the hub, below the side strip of its feed registers: the repeater planner
-# buffers each register-to-register wire along the straight line between its ends, and any other site would
-# put that line across the notch.
+# distribution registers halfway along the south strip for the southern leg. A trip up the eastern leg has
+# its middle register in the hub, straight below its feed registers, so that the repeater planner buffers
+# the wire north over the tiles and the repeaters go into the channels between them.
 for {set tile 0} {$tile < 12} {incr tile} {
   lassign [dict get $block_center "feed $tile"] x y
   if {$tile < 8} {
     set x [expr {([lindex $input_center 0] + $x) / 2}]
-  } elseif {$x < $leg_middle} {
-    set x $west_strip_x
-  } else {
-    set x $east_strip_x
   }
   place_block [stage_flops "distribution $tile"] $x $strip_middle 2 "distribution $tile"
 }
 
-# gather registers: for the southern leg in the hub, below the side strip nearer the tile's LLR pins at the
-# north end; for the eastern leg halfway up from the collection registers
+# gather registers straight below the tile's LLR pins at the north end: in the hub for the southern leg,
+# for the eastern leg in the channel nearest halfway up from the collection registers
+set channel_middles {}
+for {set tile 9} {$tile < 12} {incr tile} {
+  lappend channel_middles [expr {[[[$block findInst u_tile_$tile] getBBox] yMin] - [dbu $repeater_channel] / 2}]
+}
 for {set tile 0} {$tile < 12} {incr tile} {
-  lassign [center [dict get $output_center $tile]] output_x output_y
+  lassign [center [dict get $output_center $tile]] x output_y
   if {$tile < 8} {
-    set x [expr {$output_x < $leg_middle ? $west_strip_x : $east_strip_x}]
     set y $strip_middle
   } else {
-    lassign [dict get $block_center "collection $tile"] x y
-    set y [expr {($y + $output_y) / 2}]
+    lassign [dict get $block_center "collection $tile"] collection_x collection_y
+    set halfway [expr {($collection_y + $output_y) / 2}]
+    set y [lindex $channel_middles 0]
+    foreach middle $channel_middles {
+      if {abs($middle - $halfway) < abs($y - $halfway)} {
+        set y $middle
+      }
+    }
   }
   place_block [stage_flops "gather $tile"] $x $y 2 "gather $tile"
 }

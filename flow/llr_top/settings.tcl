@@ -10,6 +10,9 @@ file mkdir $reports
 set channel_limit 12.0
 set strip_limit 20.0
 set channel 4.32
+# channels of the eastern leg hold the repeaters of the trips that run north over the tiles, and the
+# eastern tiles' feed and collection registers
+set repeater_channel 8.64
 set edge_margin 2.16
 set macro_halo 1.08
 set target_utilization 0.58
@@ -76,4 +79,42 @@ proc set_ideal_tile_latency {} {
     set_clock_latency -min 0 [get_pins u_tile_*/clk]
     puts "tile clock pins: late ideal latency -$insertion ps"
   }
+}
+
+# the legalizer takes a cell that lies on a tile to the nearest free site, which for most repeaters on the
+# eastern leg is in a side strip. Those cells go straight north or south to the middle of the nearer channel
+# (or of the north band, or to the hub's top row) first, so that the trips keep to the tile column and the
+# strips stay free for the chain hops.
+proc cells_to_channels {} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set die_top [[$block getDieArea] yMax]
+  set tiles {}
+  for {set t 8} {$t < 12} {incr t} {
+    lappend tiles [[$block findInst u_tile_$t] getBBox]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach tile $tiles index {0 1 2 3} {
+      if {$x <= [$tile xMin] || $x >= [$tile xMax] || $y <= [$tile yMin] || $y >= [$tile yMax]} continue
+      if {$y - [$tile yMin] < [$tile yMax] - $y} {
+        if {$index == 0} {
+          set target [expr {[$tile yMin] - $halo - [$box getDY]}]
+        } else {
+          set target [expr {([[lindex $tiles [expr {$index - 1}]] yMax] + [$tile yMin] - [$box getDY]) / 2}]
+        }
+      } else {
+        set above [expr {$index == 3 ? $die_top : [[lindex $tiles [expr {$index + 1}]] yMin]}]
+        set target [expr {([$tile yMax] + $above - [$box getDY]) / 2}]
+      }
+      $inst setLocation [$box xMin] $target
+      incr moved
+      break
+    }
+  }
+  return $moved
 }
