@@ -76,7 +76,11 @@ On the placement with the rebuilt tile (commit 8f6322c), a count of the nets tha
 - the eastern channels are 8.64 um (4.32 um before) and keep their rows, and before each legalization the cells that lie on an eastern tile are moved straight north or south into the middle of the nearer channel;
 - the north band is sized for three flops an LLR port over the tile column's width (10.80 um), after a first try at 6.48 um stopped legalization on 211 cells of the output stage.
 
-The outline is now 990.14 x 578.88 um. The placement ``top_place_11`` (``make top-place`` at 4 threads) ended at WNS -35.8 ps and TNS -218.6 ps under ideal clocks, every trip met, the worst path inside the hub's dividers. At the middle of tile 9, 1,571 of the 1,708 crossing nets now have all their pins over the tile column, and 14 have all their pins in a strip. Its global route (``top_route_global_6``, 57 minutes):
+The outline is now 990.14 x 578.88 um.
+
+.. image:: top_place_11.png
+
+The outline is drawn with the cell density of the placement: the side strips now hold little beside the eastern tiles' trip registers, and the eastern channels carry the repeaters. The placement ``top_place_11`` (``make top-place`` at 4 threads) ended at WNS -35.8 ps and TNS -218.6 ps under ideal clocks, every trip met, the worst path inside the hub's dividers. At the middle of tile 9, 1,571 of the 1,708 crossing nets now have all their pins over the tile column, and 14 have all their pins in a strip. Its global route (``top_route_global_6``, 57 minutes):
 
 ::
 
