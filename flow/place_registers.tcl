@@ -204,6 +204,15 @@ foreach net {VDD VSS} {
   }
 }
 
+# first site, walking east (step 1) or west (step -1), where a flop fits in the row
+proc free_site {row first step} {
+  global flop_sites
+  while {![is_free $row $first $flop_sites]} {
+    incr first $step
+  }
+  return $first
+}
+
 set slots {}
 proc place {inst row first} {
   global rows core_x0 site_width slots
@@ -220,7 +229,39 @@ proc place {inst row first} {
 set sample [lindex [dict get $slots_of_word [lindex [dict keys $words] 0]] 0 2]
 set flop_sites [expr {[[$sample getMaster] getWidth] / $site_width}]
 set word_sites [expr {$flop_sites + 2}]
-set per_shelf [expr {$column_sites / $word_sites}]
+
+# words per shelf: the most that, spread over a column and walked east, stay inside it in every kind of row.
+# A gap between M3 strap pairs 2.7 um apart holds one flop only, so this can be far below the count by width.
+set row_kinds [dict create]
+for {set row 0} {$row < $row_count} {incr row} {
+  set ranges [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}]
+  dict set row_kinds [lsort -integer -index 0 $ranges] $row
+}
+set straps_and_taps $occupied
+set per_shelf 0
+for {set count 1} {$count <= $column_sites / $word_sites} {incr count} {
+  set fits 1
+  foreach row [dict values $row_kinds] {
+    for {set symbol 0} {$symbol < $symbols} {incr symbol} {
+      for {set position 0} {$position < $count} {incr position} {
+        set first [free_site $row [expr {$symbol * $column_sites + $position * $column_sites / $count}] 1]
+        if {$first + $flop_sites > ($symbol + 1) * $column_sites} {
+          set fits 0
+        }
+        occupy $row $first $flop_sites
+      }
+    }
+  }
+  set occupied $straps_and_taps
+  if {!$fits} {
+    break
+  }
+  set per_shelf $count
+}
+if {!$per_shelf} {
+  error "place_registers: no flop fits in a symbol column of $column_sites sites"
+}
+puts "place_registers: $per_shelf words a shelf"
 
 # shelves: the words of one stage side by side, a new shelf above when the column is full
 set shelves {}
@@ -267,10 +308,10 @@ foreach entry $shelves {
     set height [expr {max($height, [dict get $words $word])}]
     foreach slot [dict get $slots_of_word $word] {
       lassign $slot symbol bit inst
-      set first [expr {$symbol * $column_sites + $position * $column_sites / [llength $shelf]}]
       set row [expr {$base + $bit}]
-      while {![is_free $row $first $flop_sites]} {
-        incr first
+      set first [free_site $row [expr {$symbol * $column_sites + $position * $column_sites / [llength $shelf]}] 1]
+      if {$first + $flop_sites > ($symbol + 1) * $column_sites} {
+        error "place_registers: [$inst getName] leaves symbol column $symbol in row $row"
       }
       occupy $row $first $flop_sites
       place $inst $row $first
@@ -291,9 +332,9 @@ foreach {pattern port} $chain {
     set box [$bterm getBBox]
     set row [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y0) / $row_height}]
     set row [expr {min(max($row, 0), $row_count - 1)}]
-    set first [expr {$last_site - $flop_sites}]
-    while {![is_free $row $first $flop_sites]} {
-      incr first -1
+    set first [free_site $row [expr {$last_site - $flop_sites}] -1]
+    if {$first < $symbols * $column_sites} {
+      error "place_registers: [$inst getName] finds no site east of the symbol columns in row $row"
     }
     occupy $row $first $flop_sites
     place $inst $row $first

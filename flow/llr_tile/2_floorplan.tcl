@@ -77,11 +77,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# static drop: 1.9% with M3 and M4 at a 10.8 um pitch, mostly in the two-cut V3 arrays and along M3. The M3
-# pairs now sit under the M5 pairs, wide enough for six V3 cuts, so V3 and V4 stack. Both layers are centred
-# on their tracks for the core origin of 1.08 um.
-add_pdn_stripe -grid core -layer M3 -width 0.162 -spacing 0.054 -pitch 5.4 -offset 1.341
-add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.072 -pitch 6.48 -offset 2.724
+# static drop at sign-off: 0.56% on VDD with M3 every 5.4 um and M4 every 6.48 um, mostly along the M1 and M2
+# rails between M3 straps. This grid reads 0.27% on VDD and 0.26% on VSS. Every other M3 pair sits under an M5
+# pair, so V3 and V4 stack there. Both layers are centred on their tracks for the core origin of 1.08 um.
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.054 -pitch 2.7 -offset 1.341
+add_pdn_stripe -grid core -layer M4 -width 0.120 -spacing 0.072 -pitch 4.32 -offset 2.724
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
