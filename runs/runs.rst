@@ -377,3 +377,33 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_clock.rst
+   * - ``top_route_global_7``
+     - top
+     - global route of ``top_place_11``, three rounds, two share settings
+     -
+     -
+     -
+     - 84,721 / 188,415
+     -
+     -
+     - top_congestion.rst
+   * - ``tile_route_3``
+     - tile
+     - GDS and views, M3 every 2.7 um and M4 every 4.32 um
+     - +0.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,670
+     - tile_rebuild.rst
+   * - ``tile_signoff_3``
+     - tile
+     - ``signoff run --record``: SIGNOFF PASS
+     - +0.7
+     - 0
+     - +8.1
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,670
+     - tile_rebuild.rst

@@ -161,3 +161,50 @@ The 16 cells are scripted chain registers along the east edge (``u_stats.stat_sq
 
 
 The resizing ECO ``make tile-eco-route`` on this tile stopped in repair_design (``RSZ-0074``, no tree from the global routes of one net). It is not needed for this tile and was not pursued.
+
+Denser straps and the slot script
+=================================
+
+The trial's cause was in the slot script's shelf width, not in the chain registers. Each M3 pair of 0.090 um at 0.054 um spacing blocks 5 sites of every 50, and the 45 sites between pairs hold only one scan flip-flop (25 sites), so a row of a 341-site symbol column takes about six flops. The script still allowed twelve words on a shelf (341 / 27 sites), stages 9 and 10 put eleven on one, and in rows 79 to 82 and 129 to 132 the walk east past the blocked sites ran through the later columns and past the row's end. The chain registers in those rows then found no free site walking west and went past site 0. Sixty-four registers ended outside their rows. The detailed placer's check named only the 16 that straddle a core edge, since the other 48 lay wholly outside the core.
+
+The script now takes as many words on a shelf as stay inside the column when each is walked east past the straps and taps in every kind of row (six here), gives stages 9, 10 and 11 two shelves each (185 register rows, 165 before), and stops with an error if a register would leave its column. The slot map's format and order are unchanged.
+
+``make tile-final tile-views`` at commit 30912e5 (8 threads, ``tile_route_3``) took 2 h 12 min, 89 minutes of it in detailed routing, and the router left no violations. Setup at SS through the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``tile_route_2`` (ps)
+     - ``tile_route_3`` (ps)
+   * - placement
+     -
+     - +2.4
+   * - clock tree
+     - +8.1
+     - -11.1
+   * - global route
+     - +1.7
+     - -20.7
+   * - detailed route, extracted
+     -
+     - -36.5
+   * - after the threshold swaps and the ECO
+     - +12.4 (sign-off)
+     - +0.7
+
+The worst paths at global route moved to the statistics chain inputs (``stat_in_sqerr[0]`` to ``u_stats.stat_sqerr_q[19]``) and the LLR factor products. The chain registers moved only about 1.3 um, so the loss is likely from the tracks that the extra straps take and the taller register shelves, which was not tested further. All 2,644 scripted registers are at their slots after the final stage, and ``make ci-tile`` passes on the build.
+
+``signoff run signoff/llr_tile.toml --record -j 10`` on this build at commit 30912e5 (``tile_signoff_3``, 32 minutes) gave SIGNOFF PASS, 26 checks passed, with ir, slack, electrical and rtl among them and none left in the pending list:
+
+::
+
+    SIGNOFF PASS llr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... cell_area_um2=6632.2 wire_length_um=2.9628e+05 power_mw=23.15 period_ns=0.9033
+             setup_slack_ns=0.000678 hold_slack_ns=0.008092 timed_endpoints=17751
+
+The drop is 0.274% on VDD and 0.264% on VSS, setup at SS +0.7 ps and hold at FF +8.1 ps. The drc check ran its deck on 36 of the die's 121 windows, as it does by default. The routed tile has 54,211 cells, 27.3% of them SLVT (``tests/targets/vt_share.tcl``), and a final utilization of 67.6% with taps. Skew at the port registers is 26.8, 24.0 and 27.5 ps at SS, TT and FF, and the mean insertion delay 205.5, 149.7 and 119.4 ps (``flow/clock_report.tcl``). The scan shift simulation on the final database passed: 4 chains of 818 to 819 flip-flops, 1,639 random bits through each, no failing check.
+
+The setup margin of 0.7 ps is thin. The top's flat timing has been seen to read a block's paths a few picoseconds worse than the block alone, so the statistics chain inputs and the LLR factor products of the tile should gain margin before the top is closed.
+
+.. image:: tile_route_3.png

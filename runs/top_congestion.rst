@@ -106,4 +106,6 @@ The overflow fell from 34,643 to 26,038, and M5 from 21,740 to 10,456. What is l
 - In the side strips the two-dimensional overflow is only about 800, all of it in the west strip next to the hub's top edge, where tile 8's chain hop and the statistics logic that spills out of the hub meet. The rest of the strips' overflow arises when layers are assigned: the strips' M5 and M7 overflow while their M3 keeps spare tracks (no M3 overflow in the east strip). The two-dimensional stage counts the strip's M3, M5 and M7 together and so sends more nets down the strips than the layers take.
 - Along the southern leg the south strip overflows on M2, M4 and M6 in two dimensions (5,600). The buses end at the tiles' south-edge pins, so they run along the strip next to the pins, and M6 over the tile row carries only 334 to 565 nets at each cut against about 1,300 tracks. The track budget counted every M6 track over the tiles, but a bus can only use those near the pins without long drops.
 
-The next steps are the plan's own fallback, the table in four beats, which takes about 360 nets off every cut of both legs, and shares for M2 to M4 that match what the layer assignment uses. No detailed routing of the top has been run.
+Lower shares for the layers that the strips offer in two dimensions were tried on the same placement with three rerouting rounds each (``top_route_global_7``): the shares as above gave 84,721 units of overflow after three rounds, and M2 at 60%, M3 at 50% and M4 at 60% gave 188,415, most of the increase on M6 over the tiles (95,080) and on M2 and M4. Taking capacity from the strips does not move the buses onto M6 and M7; it moves the overflow there.
+
+What is left is the plan's own fallback, the table in beats, which takes nets off every cut of both legs. The table bus carries 120 threshold bits, which each tile copies two edges after the broadcast edge, and 360 bits of means, inverse variances and the LLR factor, which it copies seven edges after. The bus keeps its two-cycle paths if each beat stays on it for two cycles, so three beats fit before the distance copy without moving either copy: the thresholds and 40 distance bits from the broadcast edge, 160 distance bits from the second edge after it, and the last 160 from the fourth, read by the distance copy straight from the bus. The bus narrows from 481 to 161 wires, about 320 fewer at every cut, and each tile keeps 200 staging flip-flops. The ports see no change, since each copy is written at the same edge as before. No detailed routing of the top has been run.

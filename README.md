@@ -2,46 +2,46 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off**. The tile is routed to GDS with its hand-off views, and a full `signoff run` passes every check but the static IR drop, which is 0.559% against the tile's 0.5% (listed below). The top places within the timing goal with the tile's views and has a clock trunk, but its global route still overflows, so it has no route or GDS yet, and `signoff run` has not been run in full at the top.
+The design is **not signed off** as a whole. The tile is signed off: it is routed to GDS with its hand-off views, and a full `signoff run` gives SIGNOFF PASS (run `tile_signoff_3`). The top places within the timing goal with the tile's views and has a clock trunk, but its global route still overflows and its timing after the clock tree misses by about 146 ps, so it has no route or GDS yet, and `signoff run` has not been run in full at the top.
 
-![routed tile](runs/tile_route_2.png)
+![routed tile](runs/tile_route_3.png)
 
-The routed tile (run `tile_route_2`): the scripted symbol-pipeline registers in their four columns and the statistics chain registers along the east edge are drawn in red.
+The routed tile (run `tile_route_3`): the scripted symbol-pipeline registers in their columns and the statistics chain registers along the east edge are drawn in red.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile routed and extracted: +12.4 ps at sign-off; top placed with the tile's views: WNS -31.9 ps (ideal clocks), -156.4 ps after the clock trunk | `tile_signoff_2` (tile built at 7938a78), `top_place_10`, `top_cts_2` (43b0945) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +4.9 ps at sign-off; top after the clock trunk: -105.0 ps at FF | `tile_signoff_2`, `top_cts_2` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile routed and extracted: +0.7 ps at sign-off; top placed with the tile's views: WNS -35.8 ps (ideal clocks), -146.4 ps after the clock trunk | `tile_signoff_3` (tile built at 30912e5), `top_place_11`, `top_cts_3` (cdaadd1, with the tile of `tile_route_2`) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +8.1 ps at sign-off; top after the clock trunk: -108.0 ps at FF | `tile_signoff_3`, `top_cts_3` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 25.4% of 53,925 cells (routed, after the ECO, flow report); top 16.9% of 89,677 cells after the clock tree (flow report) | `tile_route_2`, `top_cts_2`; the target script `tests/targets/vt_share.tcl` was last run on `tile_eco_1` and `top_place_6` |
-| tile starting utilization | 58% | 58.0% (67.5% routed, flow report) | `tile_route_2` |
-| channels between tiles | at most 12 um | 4.32 um | `top_place_6` |
-| strips | at most 20 um | 19.44, 19.87, 19.85 um | `top_place_6` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.559% (VDD), VSS within its share; top not run | `tile_signoff_2` |
-| skew at port registers | within 5% or 30 ps (ASAP7) | tile 21.3 ps SS, 21.5 ps TT, 25.6 ps FF; insertion 205 ps at SS (mean); top not routed | `tile_route_2` (`flow/clock_report.tcl`) |
-| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_2` |
+| SLVT share | at most 32% at each level | tile 27.3% of 54,211 cells (routed, after the ECO, `tests/targets/vt_share.tcl`); top 15.9% of 89,355 cells after the clock tree (flow report) | `tile_route_3`, `top_cts_3` |
+| tile starting utilization | 58% | 58.0% (67.6% routed with taps, `tests/targets/utilization.tcl`) | `tile_route_3` |
+| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_11` |
+| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_11` |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.274% (VDD), 0.264% (VSS); top not run | `tile_signoff_3` |
+| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.8 ps SS, 24.0 ps TT, 27.5 ps FF; insertion 206 ps at SS (mean); top not routed | `tile_route_3` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
+| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_3` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 44,593 (CANDIDATES = 3); top 55,380 | synthesis, 7938a78 (tile), 6946499 (top) |
-| tile power at TT | | 22.9 mW on the bench's workload | `tile_signoff_2` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF OPEN, 25 checks pass and ir stays open in `signoff/pending`; top: not run | `tile_signoff_2` |
+| tile power at TT | | 23.2 mW on the bench's workload | `tile_signoff_3` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks; top: not run | `tile_signoff_3` |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`).
 
-Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; every check of a full tile sign-off but ir; the top's placement with the tile's views within 5% of the period under ideal clocks; the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
+Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; the tile's full sign-off (SIGNOFF PASS, `tile_signoff_3`); the top's placement with the tile's views within 5% of the period under ideal clocks; the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
 
 Open, each with its figure in `signoff/pending`:
 
-- the tile's static IR drop, 0.559% on VDD against its 0.5% (1.92% before the denser M3 and M4 straps), at the clock tree's buffers; a grid with M3 pairs every 2.7 um reads 0.384% on the routed tile but stops the register slot script (`runs/tile_rebuild.rst`);
-- the top was placed with the views of the tile before its rebuild (104.11 x 99.36 um); the rebuilt tile is 101.52 x 101.52 um, so the top's floorplan and every later stage run again;
-- the top's global-route overflow (34,643, `runs/top_congestion.rst`): the side strips' M5 is full while M7 over the tiles is 40% used, and with it the top's routing, GDS, full sign-off, IR drop and flat timing;
-- the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but registers behind clock gates still come up to 550 ps after plain ones, and setup is -156.4 ps and hold -105.0 ps after the tree (`top_cts_2`, `runs/top_clock.rst`);
+- the top's runs `top_place_11` and `top_cts_3` used the tile of `tile_route_2`; the signed-off tile has its chain pins on other M4 tracks, so the top runs again from its floorplan with it;
+- the top's global-route overflow (26,038, `runs/top_congestion.rst`; 34,643 before the trips were moved over the tile column): the side strips' M5 and M7 overfill when layers are assigned, and the southern buses run in the south strip beside the tiles' pins while M6 over the tile row is a third used. The plan's fallback, the table in three beats of two cycles each, would take about 320 nets off every cut without changing the ports. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
+- the top's clock: the trunk brings the taps' mean leaf arrivals within 23 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -146.4 ps and hold -108.0 ps after the tree (`top_cts_3`, `runs/top_clock.rst`);
+- the tile's setup margin at sign-off is 0.7 ps, thinner than the few picoseconds by which flat timing has read blocks worse than alone;
 - the resizing ECO stage `8_eco` (`make tile-eco-route`), not needed by the rebuilt tile, stops in repair_design (`RSZ-0074`);
-- the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_2`, and on the placed top);
+- the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_3`, and on the placed top `top_place_11`: 16 chains of 3,052 to 3,053 flip-flops, 6,107 random bits through each);
 - the sizes: the tile and the top are both well above their estimates;
 - four mutants whose effect cannot reach a port (`runs/mutants.rst`).
 
