@@ -10,6 +10,7 @@ set tap_spacing 60.0
 set trunk_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set pad_cell BUFx2_ASAP7_75t_L
+set lead_pad_cell BUFx6f_ASAP7_75t_L
 
 proc trunk_um {value} {
   return [ord::microns_to_dbu $value]
@@ -237,7 +238,7 @@ proc leaf_arrival {inst tile_insertion} {
 # round fills 80% of each lag at an assumed 18 ps a stage; later rounds take the stage delay that the
 # previous round gave, and only add.
 proc balance_clock_taps {tile_insertion rounds} {
-  global pad_cell
+  global pad_cell lead_pad_cell
   set block [ord::get_db_block]
   set taps {}
   foreach inst [$block getInsts] {
@@ -246,6 +247,7 @@ proc balance_clock_taps {tile_insertion rounds} {
     }
   }
   set master [[ord::get_db] findMaster $pad_cell]
+  set lead_master [[ord::get_db] findMaster $lead_pad_cell]
   set stage_delay 18.0
   set fill 0.8
   set previous [dict create]
@@ -279,11 +281,23 @@ proc balance_clock_taps {tile_insertion rounds} {
       set input [$inst findITerm A]
       set feed [$input getNet]
       for {set k 0} {$k < $stages} {incr k} {
-        set pad [odb::dbInst_create $block $master [$inst getName]_pad_${round}_$k]
+        # the first pad of a tap stands at its branch buffer and drives the long wire to the tap; a small
+        # pad at the far end of that wire took up to 182 ps from its slow input
+        set location [list $x $y]
+        set cell $master
+        if {$round == 0 && $k == 0} {
+          set cell $lead_master
+          foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set location [[$iterm getInst] getLocation]
+            }
+          }
+        }
+        set pad [odb::dbInst_create $block $cell [$inst getName]_pad_${round}_$k]
         set net [trunk_net [$inst getName]_pad_${round}_$k]
         [$pad findITerm A] connect $feed
         [$pad findITerm Y] connect $net
-        $pad setLocation $x $y
+        $pad setLocation {*}$location
         $pad setPlacementStatus PLACED
         set feed $net
       }
