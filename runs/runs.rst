@@ -407,3 +407,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0 (36 of 121 windows)
      - 6,670
      - tile_rebuild.rst
+   * - ``top_place_12``
+     - top
+     - placement with the signed-off tile (``tile_route_3``)
+     - -22.2
+     - -42
+     -
+     - not routed
+     -
+     - 11,799
+     - top_congestion.rst
+   * - ``top_route_global_8``
+     - top
+     - global route of ``top_place_12``
+     -
+     -
+     -
+     - 31,203
+     -
+     -
+     - top_congestion.rst

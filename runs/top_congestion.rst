@@ -109,3 +109,20 @@ The overflow fell from 34,643 to 26,038, and M5 from 21,740 to 10,456. What is l
 Lower shares for the layers that the strips offer in two dimensions were tried on the same placement with three rerouting rounds each (``top_route_global_7``): the shares as above gave 84,721 units of overflow after three rounds, and M2 at 60%, M3 at 50% and M4 at 60% gave 188,415, most of the increase on M6 over the tiles (95,080) and on M2 and M4. Taking capacity from the strips does not move the buses onto M6 and M7; it moves the overflow there.
 
 What is left is the plan's own fallback, the table in beats, which takes nets off every cut of both legs. The table bus carries 120 threshold bits, which each tile copies two edges after the broadcast edge, and 360 bits of means, inverse variances and the LLR factor, which it copies seven edges after. The bus keeps its two-cycle paths if each beat stays on it for two cycles, so three beats fit before the distance copy without moving either copy: the thresholds and 40 distance bits from the broadcast edge, 160 distance bits from the second edge after it, and the last 160 from the fourth, read by the distance copy straight from the bus. The bus narrows from 481 to 161 wires, about 320 fewer at every cut, and each tile keeps 200 staging flip-flops. The ports see no change, since each copy is written at the same edge as before. No detailed routing of the top has been run.
+
+With the signed-off tile
+========================
+
+The top was placed again with the tile of ``tile_route_3`` (commit 1fa7177, ``top_place_12``): WNS -22.2 ps and TNS -42.2 ps under ideal clocks, every trip met, 11,799 um2 of cells. The tile's chain pins moved to other M4 tracks with its denser M4 straps. Its global route (``top_route_global_8``, ten rounds) overflowed more than the same placement with the earlier tile:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1717111        738452           43.01%             6 /  0 / 2391
+    M3             2177610        794095           36.47%             1 /  5 / 775
+    M4             1695389        798110           47.08%             6 /  1 / 1682
+    M5             1627700        611793           37.59%             1 /  9 / 12964
+    M6             2313816        728422           31.48%             4 /  1 / 3343
+    M7             3710131        820494           22.11%             1 /  8 / 10048
+
+The total is 31,203 against 26,038, almost all of the difference on M5 and M7, where the side strips carry the chain hops. Why the hops take more of the strips with the new pin tracks was not examined in this run.

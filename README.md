@@ -37,7 +37,7 @@ Closed: the specification and interface description; the bit-exact, cycle-exact 
 Open, each with its figure in `signoff/pending`:
 
 - the top's runs `top_place_11` and `top_cts_3` used the tile of `tile_route_2`; the signed-off tile has its chain pins on other M4 tracks, so the top runs again from its floorplan with it;
-- the top's global-route overflow (26,038, `runs/top_congestion.rst`; 34,643 before the trips were moved over the tile column): the side strips' M5 and M7 overfill when layers are assigned, and the southern buses run in the south strip beside the tiles' pins while M6 over the tile row is a third used. The plan's fallback, the table in three beats of two cycles each, would take about 320 nets off every cut without changing the ports. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
+- the top's global-route overflow (31,203 with the signed-off tile, `top_route_global_8`; 26,038 with the earlier tile and 34,643 before the trips were moved over the tile column, `runs/top_congestion.rst`): the side strips' M5 and M7 overfill when layers are assigned, and the southern buses run in the south strip beside the tiles' pins while M6 over the tile row is a third used. The plan's fallback, the table in three beats of two cycles each, would take about 320 nets off every cut without changing the ports. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
 - the top's clock: the trunk brings the taps' mean leaf arrivals within 23 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -146.4 ps and hold -108.0 ps after the tree (`top_cts_3`, `runs/top_clock.rst`);
 - the tile's setup margin at sign-off is 0.7 ps, thinner than the few picoseconds by which flat timing has read blocks worse than alone;
 - the resizing ECO stage `8_eco` (`make tile-eco-route`), not needed by the rebuilt tile, stops in repair_design (`RSZ-0074`);
