@@ -427,3 +427,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_congestion.rst
+   * - ``top_cts_4``
+     - top
+     - clock tree on ``top_place_12``, strong first pad at each branch
+     - -133.6
+     - -26,400
+     - -5.3
+     - not routed
+     -
+     -
+     - top_clock.rst

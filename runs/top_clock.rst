@@ -119,3 +119,18 @@ The trunk now gives the clock gates of each 60 um region a tap of their own, so 
 Setup and hold are within a few picoseconds of ``top_cts_2``, so separating the gated branches was not what limits the top. The worst paths show what does. A map from tile 1 into the hub (-79.7 ps on this path) has a launching clock of 691 ps and a capturing clock of 737 ps after the edge, and the two share only the root buffer, so the 5% derates count on almost all of both. Padding is most of each: ten pad stages ahead of tile 1's tap, and fifteen ahead of the hub tap, whose first pad alone takes 182 ps at SS because it is the far end of a branch net that feeds every tap of the hub over long wires. A hold path from tile 7 into the statistics hub has 23 pad stages on the launching side.
 
 What follows from this: the pads should be few and shared, the first stage after a branch buffer should be strong enough for its wire, and the trunk's own delay (about 76 ps for each 120 um stage at SS on the M5 estimate) should come down, since every picosecond of clock that two ends of a trip do not share costs a tenth of itself in derates. The trips that fail after the tree are the maps into the hub (-138.0 ps), the samples' first trip (-85.5 ps) and the table and entry states out of the hub (-83.3 ps); inside the hub the worst is a divider at -137.7 ps after repair.
+
+A strong first pad
+==================
+
+The first pad of each tap is now a BUFx6f beside its branch buffer, which drives the wire to the tap, in place of a BUFx2 at the tap's end of that wire. On the placement with the signed-off tile (``top_place_12``), ``make top-cts`` at commit 1fa7177 gave ``top_cts_4``:
+
+::
+
+    clock taps, round 0: mean leaf arrival 98.8 to 866.8 ps, 18.0 ps a pad stage
+    clock taps, round 3: mean leaf arrival 850.2 to 869.7 ps, 19.6 ps a pad stage
+
+    setup at SS  wns   -133.6 ps  tns   -26400.4 ps
+    hold at FF   wns     -5.3 ps  tns      -60.6 ps
+
+Hold went from -108.0 ps to -5.3 ps and setup TNS halved, while the worst setup path, a divider inside the hub, moved from -146.4 to -133.6 ps. The latest tap still arrives at about 867 ps before any padding, so the clock that two ends of a trip do not share is as long as before. The trips after the tree: samples' first trip -74.0 ps, LLR collection to gather -66.8 ps, tiles to the hub -82.6 ps, hub to the tiles -77.1 ps. This run also has the signed-off tile, so the two changes are not separated.

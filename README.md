@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: it is routed to GDS with its hand-off views, and a full `signoff run` gives SIGNOFF PASS (run `tile_signoff_3`). The top places within the timing goal with the tile's views and has a clock trunk, but its global route still overflows and its timing after the clock tree misses by about 146 ps, so it has no route or GDS yet, and `signoff run` has not been run in full at the top.
+The design is **not signed off** as a whole. The tile is signed off: it is routed to GDS with its hand-off views, and a full `signoff run` gives SIGNOFF PASS (run `tile_signoff_3`). The top places within the timing goal with the tile's views and has a clock trunk, but its global route still overflows and its setup after the clock tree misses by about 134 ps, so it has no route or GDS yet, and `signoff run` has not been run in full at the top.
 
 ![routed tile](runs/tile_route_3.png)
 
@@ -12,15 +12,15 @@ The routed tile (run `tile_route_3`): the scripted symbol-pipeline registers in 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile routed and extracted: +0.7 ps at sign-off; top placed with the tile's views: WNS -35.8 ps (ideal clocks), -146.4 ps after the clock trunk | `tile_signoff_3` (tile built at 30912e5), `top_place_11`, `top_cts_3` (cdaadd1, with the tile of `tile_route_2`) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +8.1 ps at sign-off; top after the clock trunk: -108.0 ps at FF | `tile_signoff_3`, `top_cts_3` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile routed and extracted: +0.7 ps at sign-off; top placed with the signed-off tile's views: WNS -22.2 ps (ideal clocks), -133.6 ps after the clock trunk | `tile_signoff_3` (tile built at 30912e5), `top_place_12`, `top_cts_4` (1fa7177) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +8.1 ps at sign-off; top after the clock trunk: -5.3 ps at FF | `tile_signoff_3`, `top_cts_4` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 27.3% of 54,211 cells (routed, after the ECO, `tests/targets/vt_share.tcl`); top 15.9% of 89,355 cells after the clock tree (flow report) | `tile_route_3`, `top_cts_3` |
+| SLVT share | at most 32% at each level | tile 27.3% of 54,211 cells (routed, after the ECO, `tests/targets/vt_share.tcl`); top 17.7% of 89,809 cells after the clock tree (flow report) | `tile_route_3`, `top_cts_4` |
 | tile starting utilization | 58% | 58.0% (67.6% routed with taps, `tests/targets/utilization.tcl`) | `tile_route_3` |
-| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_11` |
-| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_11` |
+| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_12` |
+| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_12` |
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.274% (VDD), 0.264% (VSS); top not run | `tile_signoff_3` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.8 ps SS, 24.0 ps TT, 27.5 ps FF; insertion 206 ps at SS (mean); top not routed | `tile_route_3` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_3` |
@@ -36,9 +36,8 @@ Closed: the specification and interface description; the bit-exact, cycle-exact 
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's runs `top_place_11` and `top_cts_3` used the tile of `tile_route_2`; the signed-off tile has its chain pins on other M4 tracks, so the top runs again from its floorplan with it;
 - the top's global-route overflow (31,203 with the signed-off tile, `top_route_global_8`; 26,038 with the earlier tile and 34,643 before the trips were moved over the tile column, `runs/top_congestion.rst`): the side strips' M5 and M7 overfill when layers are assigned, and the southern buses run in the south strip beside the tiles' pins while M6 over the tile row is a third used. The plan's fallback, the table in three beats of two cycles each, would take about 320 nets off every cut without changing the ports. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
-- the top's clock: the trunk brings the taps' mean leaf arrivals within 23 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -146.4 ps and hold -108.0 ps after the tree (`top_cts_3`, `runs/top_clock.rst`);
+- the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -133.6 ps and hold -5.3 ps after the tree (`top_cts_4`, `runs/top_clock.rst`);
 - the tile's setup margin at sign-off is 0.7 ps, thinner than the few picoseconds by which flat timing has read blocks worse than alone;
 - the resizing ECO stage `8_eco` (`make tile-eco-route`), not needed by the rebuilt tile, stops in repair_design (`RSZ-0074`);
 - the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_3`, and on the placed top `top_place_11`: 16 chains of 3,052 to 3,053 flip-flops, 6,107 random bits through each);
