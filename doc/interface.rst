@@ -116,7 +116,7 @@ There is no backpressure. ``llr_data`` and ``llr_decision`` are zero in every cy
 Tile ports (``llr_tile``)
 =========================
 
-Every output comes from a register. Every input is registered at the tile's edge, with two exceptions: the table bus is written straight into the tile's table copies, which load only on ``table_load``, and the statistics chain input is added straight into the chain register, since the chain advances one tile a cycle.
+Every output comes from a register. Every input is registered at the tile's edge, with two exceptions: the table bus is written straight into the tile's table copies and beat staging, which load only at fixed edges after ``table_load``, and the statistics chain input is added straight into the chain register, since the chain advances one tile a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +148,11 @@ Every output comes from a register. Every input is registered at the tile's edge
    * - ``table_load``
      - in
      - 1
-     - a new table is on the bus
-   * - ``table_threshold``, ``table_mean``, ``table_inv_var``, ``table_llr_factor``
+     - a new table is on the bus, in the cycle before the tile's cycle u
+   * - ``table_beat``
      - in
-     - 120, 160, 192, 8
-     - table bus, held for eight cycles
+     - 160
+     - table bus: beat 0 up to the end of u, beat 1 in u+1 and u+2, beat 2 in u+3 to u+5 (specification, Table and Table refresh)
    * - ``llr_valid``, ``llr_data``, ``llr_decision``
      - out
      - 1, 40, 8

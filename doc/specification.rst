@@ -101,26 +101,28 @@ The DFE state s of a symbol is the decided level of the symbol before it. Bin b 
 Table
 =====
 
-The table is the set of values that the tiles need: the thresholds, the means, the inverse variances and the LLR factor. The top derives it from its mean and variance registers and the calibration, and broadcasts it to all tiles. Bus layout:
+The table is the set of values that the tiles need: the thresholds, the means, the inverse variances and the LLR factor. The top derives it from its mean and variance registers and the calibration, and broadcasts it to all tiles in three beats of 160 bits on ``table_beat[159:0]``. The table word W[479:0] holds, from bit 0 up:
 
 .. list-table::
    :header-rows: 1
 
    * - field
-     - bits
+     - bits of W
      - content
-   * - ``table_threshold[119:0]``
+   * - thresholds
      - [10(3s+j)+9 : 10(3s+j)]
      - T[s][j], j = 0, 1, 2
-   * - ``table_mean[159:0]``
-     - [10b+9 : 10b]
+   * - means
+     - [120+10b+9 : 120+10b]
      - mu[b]
-   * - ``table_inv_var[191:0]``
-     - [12b+11 : 12b]
+   * - inverse variances
+     - [280+12b+11 : 280+12b]
      - {p[3:0], m[7:0]} of bin b
-   * - ``table_llr_factor[7:0]``
-     - [7:0]
+   * - LLR factor
+     - [479:472]
      - f
+
+Beat k is W[160k+159 : 160k]: beat 0 holds the thresholds and mu[0] to mu[3], beat 1 mu[4] to mu[15] and the inverse variances of bins 0 to 2 with the low four bits of bin 3's, and beat 2 the rest of the inverse variances and f.
 
 Derivation, from the snapshot of means mu, variances V and calibration c (see `Table refresh`_):
 
@@ -262,7 +264,7 @@ A counter tc counts 0 to 7 and wraps. It is 0 in the first cycle after a core re
 - At the end of every cycle with tc = 7, the derivation snapshot takes mu, V and the calibration, and the broadcast registers take the table derived from the previous snapshot.
 - ``table_load`` is high in the cycle after each broadcast, except after the first broadcast after a core reset, whose snapshot was taken before any was valid.
 
-Each table version stays on the bus for eight cycles. A tile registers ``table_load`` at its edge (cycle u). At the end of cycle u it writes its slicing copy (thresholds) from the bus, and at the end of cycle u+5 its distance copy (means, inverse variances, factor). Every symbol therefore uses one table version: the thresholds in its slicing cycle c+4, and the means, inverse variances and factor selected in cycle c+9, which travel with the symbol down the pipeline.
+Each table version is sent in three beats (`Table`_): the broadcast registers take the whole word at the broadcast edge, and the bus carries beat 0 from that edge, beat 1 from the second edge after it and beat 2 from the fourth until the next broadcast. A tile registers ``table_load`` at its edge (cycle u, which ends at the second edge after the broadcast). At the end of cycle u it writes its slicing copy (thresholds) from beat 0 and stages the rest of beat 0, at the end of cycle u+2 it stages beat 1, and at the end of cycle u+5 it writes its distance copy (means, inverse variances, factor) from beat 2 on the bus and the two staged beats. Every symbol therefore uses one table version: the thresholds in its slicing cycle c+4, and the means, inverse variances and factor selected in cycle c+9, which travel with the symbol down the pipeline. The beats change neither copy's edge, so the function at the ports is the same as with the whole table on the bus for eight cycles.
 
 Squared errors are measured against the table's mean, not the hub's current mean. After a load of a mean far from the samples' level, the variance therefore rises (up to its limit) until the table follows, and then settles. The loop from a bin write to the first symbol that uses the new value is: up to 8 cycles to the next snapshot, 8 to the broadcast, 2 to the slicing copy, and the symbol's own stages.
 
@@ -370,7 +372,7 @@ In the top, the stages that carry samples to the tiles (1 to 3) and LLRs from th
 
 When the copy lands (its capture edge at the end of cycle x, with the core reset inactive), the hold register clears at the end of cycle x+1, and mu and V of every bin are written from the initial values of the copy on that edge. Call the first cycle after the hold r0. The first broadcast with ``table_load`` is at the end of r0+15 (``table_load`` high in r0+16), derived from the initial values. ``sample_valid`` is accepted from cycle r0+17 on, so no symbol is ever sliced or measured with a table that was not derived from the copied initial values. Until then, bins see no statistics, so no update takes place.
 
-The tiles' table copies, the derivation snapshot and the core's control copy have no reset: none of their values reaches an output before it is written. Every clock gate's enable includes its domain's reset, except the gates of the two snapshot shadows, whose contents must survive a reset of either domain.
+The tiles' table copies and staged beats, the broadcast registers, the derivation snapshot and the core's control copy have no reset: none of their values reaches an output before it is written. Every clock gate's enable includes its domain's reset, except the gates of the two snapshot shadows, whose contents must survive a reset of either domain.
 
 APB reset
 =========
@@ -499,11 +501,11 @@ Top
 
 The outline is an L. The lane's ADC and clocking macro owns the north-west notch, and no pin faces it. Tiles 0 to 7 stand in R0 along the southern leg from west to east, with channels of at most 12 um. The hub takes the corner, and tiles 8 to 11 stand above it in the eastern leg, tile 8 lowest, in MY, R0, MY and R0, so that each chain hop runs straight down one side strip from one edge to the same edge of the tile below. A strip along the south edge of the southern leg and one on each side of the eastern leg carry the top's pipeline registers, repeaters and the eastern chain hops. The channels of the southern leg are 4.32 um and have no rows. Those of the eastern leg are 8.64 um and keep their rows for the eastern tiles' feed, collection and gather registers and for the repeaters of the trips that run north over the tiles. The strips are sized by a track budget for each cut: signals crossing the cut against the usable tracks (of those left after the straps, 75% on M2 to M5 and 85% on M6 and M7). Over a tile only M6 and M7 are free.
 
-The worst cut of the southern leg (between tile 7 and the hub) carries about 1,170 signals: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carries about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um.
+The worst cut of the southern leg (between tile 7 and the hub) carried about 1,170 signals with the whole table on the bus: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carried about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um. Global routing of that floorplan still overflowed beside the tiles' south pins and in the side strips, so the table is sent in beats (`Table`_), which narrows the table bus from 481 to 161 wires at every cut of both legs.
 
 Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), and each eastern tile's distribution registers straight below its feed registers in the hub, so that these trips run north over the tiles on M7 and their repeaters sit in the channels. This leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
 
-Two timing exceptions inside the core clock follow from the function. The table bus has two cycles from the broadcast registers to the tiles: each version stays on the bus for eight cycles, and a tile writes its slicing copy two edges and its distance copy seven edges after the broadcast edge (`Table refresh`_). The bus changes at other edges only while the core is held, and the copies written then are written again by the first load after the hold, before any sample is accepted (`Core reset and start-up`_). Hold is checked on the launching edge. In functional mode ``scan_en`` is held low, so no scan flip-flop takes its scan input, and the setup checks to scan inputs (the tiles' ``scan_in`` among them) apply only in shift mode.
+Two timing exceptions inside the core clock follow from the function. Every path from the broadcast registers, to the tiles and within the registers' own beat shift, has two cycles: each beat is taken two or more edges after the edge that set it and before the next change (beat 0 and the slicing copy at the second edge after the broadcast, beat 1 at the fourth, and beat 2 by the distance copy at the seventh, while the next broadcast is at the eighth; `Table refresh`_). The registers change at other edges only while the core is held, and the copies and staged beats written then are written again by the first load after the hold, before any sample is accepted (`Core reset and start-up`_). Hold is checked on the launching edge. In functional mode ``scan_en`` is held low, so no scan flip-flop takes its scan input, and the setup checks to scan inputs (the tiles' ``scan_in`` among them) apply only in shift mode.
 
 The top's rows have M1 and M2 rails. M6 straps run over the tiles and join the tiles' M5 supply pins, M7 straps run over the whole L, and an M8 and M9 mesh stands for the chip's grid. The drop limit of 3% is shared as 0.5% in the tile, measured from its M5 supply pins, and 2.5% in the top, measured from source points along the M9 straps under each bump (bumps of 16 um on a 50 um pitch for each rail).
 

@@ -9,16 +9,18 @@ module top_broadcast (
   input  logic [7:0]    derived_llr_factor,
   output logic          refresh,
   output logic          table_load,
-  output logic [119:0]  table_threshold,
-  output logic [159:0]  table_mean,
-  output logic [191:0]  table_inv_var,
-  output logic [7:0]    table_llr_factor
+  output logic [159:0]  table_beat
 );
 
-  logic [2:0]  refresh_count;
-  logic        broadcast_seen;
-  logic        broadcast_enable;
-  logic        broadcast_clk;
+  logic [2:0]   refresh_count;
+  logic         broadcast_seen;
+  logic         beat_step;
+  logic         last_enable;
+  logic         first_enable;
+  logic         last_clk;
+  logic         first_clk;
+  logic [479:0] derived_word;
+  logic [479:0] table_word;
 
   // refresh counter tc, with refresh high when tc = 7
   always_ff @(posedge clk) begin
@@ -42,21 +44,44 @@ module top_broadcast (
     end
   end
 
-  // broadcast registers
-  assign broadcast_enable = refresh | core_reset;
+  // the table as one word, beat k in bits 160k to 160k+159
+  assign derived_word = {derived_llr_factor, derived_inv_var, derived_mean, derived_threshold};
 
-  clock_gate u_broadcast_gate (
+  // the bus steps to the next beat at the ends of the cycles with tc = 1 and tc = 3, two and four
+  // edges after the broadcast edge
+  assign beat_step = ~core_held & (refresh_count == 3'd1 | refresh_count == 3'd3);
+
+  // broadcast registers: the whole word at the broadcast edge, then the lower two thirds shift down
+  // by one beat at each step
+  assign last_enable = refresh | core_reset;
+  assign first_enable = refresh | beat_step | core_reset;
+
+  clock_gate u_last_gate (
     .clk       (clk),
-    .enable    (broadcast_enable),
+    .enable    (last_enable),
     .test_mode (test_mode),
-    .gated_clk (broadcast_clk)
+    .gated_clk (last_clk)
   );
 
-  always_ff @(posedge broadcast_clk) begin
-    table_threshold <= derived_threshold;
-    table_mean <= derived_mean;
-    table_inv_var <= derived_inv_var;
-    table_llr_factor <= derived_llr_factor;
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_enable),
+    .test_mode (test_mode),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    table_word[479:320] <= derived_word[479:320];
   end
+
+  always_ff @(posedge first_clk) begin
+    if (beat_step) begin
+      table_word[319:0] <= table_word[479:160];
+    end else begin
+      table_word[319:0] <= derived_word[319:0];
+    end
+  end
+
+  assign table_beat = table_word[159:0];
 
 endmodule

@@ -85,3 +85,8 @@ No port of ``llr_top`` shows any of the four survivors below, so no test can cat
 - Top 6, ``resolved_map`` bit 0 of state 1 in tile 10. With three candidates the distance stage reads a branch map only as ``>= 2``, which is bit 1, so bit 0 of ``resolved_map`` drives nothing.
 - Top 92, the reset term of the distance-copy gate in tile 3. Outside test mode the tile's copies are written only during a reset and after a ``table_load``. After a reset, samples are accepted only from the cycle after the first ``table_load`` (specification, Core reset and start-up), and that table reaches the distance copy before the first of them is measured, so no symbol uses a value written during a reset.
 - Tile 92 and 98, the reset of ``square_hit_q`` lost, and its write enable stuck during the reset. The register then takes the bins of symbols in flight in the first cycle of a tile reset. Its valid term is cleared on that edge, and the chain registers are cleared on the next one, so the bins never reach ``stat_out``. The tile reset follows the hold register, which lasts at least two cycles, because it is cleared one cycle after a copy lands and a landing needs the core reset to be inactive.
+
+The table in beats
+==================
+
+With the table sent in three beats (``top_broadcast`` shifts its word, ``tile_table`` stages beats 0 and 1), ``signoff run --only lock,design,bench,coverage,mutants`` was run at both levels on the changed RTL before its commit (runs ``fn_top_beats`` and ``fn_tile_beats``). Lock, design, bench (48 symbols a cycle, latency 19 cycles), coverage and mutants passed at both. The survivors are the four above, drawn under new numbers where the draw moved: top 6 and 92 (the reset term of the distance-copy gate, now at line 43 of ``tile_table``), tile 93 and 99 (``square_hit_q``).

@@ -27,7 +27,7 @@ set_output_delay {*}$outside -max 600 [get_ports {map_valid map_data[*]}]
 set_input_delay {*}$outside -max 600 [get_ports {entry_valid entry_state[*]}]
 
 # table: from the hub's broadcast registers across the L
-set_input_delay {*}$outside -max 600 [get_ports {table_load table_threshold[*] table_mean[*] table_inv_var[*] table_llr_factor[*]}]
+set_input_delay {*}$outside -max 600 [get_ports {table_load table_beat[*]}]
 
 # LLRs: to the collection register of the tile group in the strip
 set_output_delay {*}$outside -max 500 [get_ports {llr_valid llr_data[*] llr_decision[*]}]

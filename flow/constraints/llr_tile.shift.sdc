@@ -20,8 +20,8 @@ set_load 5 [all_outputs]
 # port budgets, 40% of the period outside the tile for every port
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {sample_valid sample_data[*] entry_valid entry_state[*] table_load table_threshold[*] table_mean[*]
-  table_inv_var[*] table_llr_factor[*] stat_in_count[*] stat_in_sum[*] stat_in_sqerr[*] rst_n scan_in[*]}]
+set inputs [get_ports {sample_valid sample_data[*] entry_valid entry_state[*] table_load table_beat[*]
+  stat_in_count[*] stat_in_sum[*] stat_in_sqerr[*] rst_n scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_output_delay {*}$outside -max 4000 $outputs

@@ -75,11 +75,17 @@ if {[llength $scan_inputs]} {
 set_false_path -setup -to [matching pins u_tile_*/scan_in*]
 
 # table broadcast
-# every table version stays on the bus for eight cycles, and a tile writes its slicing copy two edges after
-# the broadcast edge and its distance copy seven after, both on table_load. Outside that the bus changes only
-# while the core is held, and the copies written then are rewritten by the first load after the hold, before
-# any symbol is accepted. So the bus has two cycles for setup; its hold check stays on the launching edge.
-set broadcast [matching cells {u_broadcast.table_threshold* u_broadcast.table_mean* u_broadcast.table_inv_var* u_broadcast.table_llr_factor*}]
+# the table goes to the tiles in three beats of 160 bits. The broadcast registers take the whole table at
+# the broadcast edge, and the lower two thirds shift down by one beat two and four edges after it, so the
+# bus carries beat 0 from the broadcast edge, beat 1 from the second edge after it and beat 2 from the
+# fourth until the next broadcast, eight edges after it. A tile writes its slicing copy and stages the rest
+# of beat 0 at the second edge, stages beat 1 at the fourth and writes its distance copy from beat 2 and
+# the staged beats at the seventh, all counted from table_load. Each beat, and each shifted part inside the
+# broadcast registers, is thus taken two or more edges after the edge that set it, and not after the next
+# change. Outside that the registers change only while the core is held, and the copies written then are
+# rewritten by the first load after the hold, before any symbol is accepted. So every path from these
+# registers has two cycles for setup; its hold check stays on the launching edge.
+set broadcast [matching cells u_broadcast.table_word*]
 set_multicycle_path 2 -setup -from $broadcast
 # hold back on the launching edge
 set_multicycle_path 1 -hold -from $broadcast

@@ -175,9 +175,8 @@ set south_groups [list \
   [concat sample_valid [bits sample_data*]] \
   [concat map_valid [bits map_data*]] \
   [concat entry_valid [bits entry_state*]] \
-  [concat table_load [bits table_threshold*]] \
+  [concat table_load [bits table_beat*]] \
   {clk rst_n} \
-  [concat [bits table_mean*] [bits table_inv_var*] [bits table_llr_factor*]] \
   [concat llr_valid [bits llr_data*] [bits llr_decision*]] \
   [concat scan_en test_mode [bits scan_in*] [bits scan_out*]]]
 set south_order {}

@@ -35,7 +35,7 @@ set netlist_cells [count_cells]
 global_placement -density $target_utilization -pad_left 1 -pad_right 1 -bin_grid_count 256 -timing_driven
 
 # scan chains: the tiles' chains joined with the top's own flops by location, lockup latches where the clock changes
-top_scan_stitch 16 scan_in scan_out $build/1_synth.wrapped.txt build/llr_tile/3_place.odb $reports/scan_chains.txt
+top_scan_stitch 16 scan_in scan_out $build/1_synth.wrapped.txt $tile_build/3_place.odb $reports/scan_chains.txt
 puts "scan output buffers: [scan_buffer_outputs scan_out]"
 read_sdc flow/constraints/llr_top.func.sdc
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ TOP_TILE_FLOORPLAN = $(wildcard $(TILE_BUILD)/2_floorplan.odb)
 TOP_TILE_LEF = $(or $(wildcard $(TILE_BUILD)/llr_tile.lef),$(TOP_BUILD)/llr_tile_standin.lef)
 TOP_TILE_LIBS = $(wildcard $(TILE_BUILD)/llr_tile_SS.lib $(TILE_BUILD)/llr_tile_FF.lib)
 TOP_FLOW := flow/common.tcl flow/scan.tcl flow/llr_top/settings.tcl
-TOP_ENV := TOP_BUILD=$(TOP_BUILD) NUM_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen
+TOP_ENV := TOP_BUILD=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) NUM_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen
 TOP_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 .PHONY: top-synth top-floorplan top-place ci-top

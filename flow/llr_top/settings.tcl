@@ -45,13 +45,14 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # tile views from the tile flow, else the stand-in
-set tile_lef build/llr_tile/llr_tile.lef
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/llr_tile"}]
+set tile_lef $tile_build/llr_tile.lef
 if {![file exists $tile_lef]} {
   set tile_lef $build/llr_tile_standin.lef
 }
 set tile_liberty [dict create]
 foreach {corner tag} {slow SS fast FF} {
-  set view build/llr_tile/llr_tile_$tag.lib
+  set view $tile_build/llr_tile_$tag.lib
   if {[file exists $view]} {
     dict set tile_liberty $corner $view
   }

@@ -116,6 +116,6 @@ puts $stream ""
 if {$closes} {
   puts $stream "The budget closes at every cut."
 } else {
-  puts $stream "The budget does not close at every cut; the table would have to be sent in four beats."
+  puts $stream "The budget does not close at every cut."
 }
 close $stream
