@@ -454,7 +454,7 @@ Floorplan and clocking
 Tile
 ----
 
-The tile's core is sized from its synthesized cell area (scan flip-flops included) at a starting utilization of 58%, on the row and track grid. The current count (44,593 cells before the scan swap, after the clamp flags became a packed vector) gives a core of 99.36 x 99.36 um in a die of 101.52 x 101.52 um. The count of 44,735 before it gave 101.95 x 97.20 um in 104.11 x 99.36 um, the tile under which the top was last placed. The statistics chain pins (640 on each side) are on M4, stat_in on the west edge and stat_out on the east edge, in the same bin and bit order, so that each hop runs straight across a channel. At two M4 tracks a pin they take about 61 um of each edge. All 587 other pins are on M5 on the south edge, grouped by function. No pin is on the north edge.
+The tile's core is sized from its synthesized cell area (scan flip-flops included) at a starting utilization of 58%, on the row and track grid. The current count (45,002 cells before the scan swap, with the table in beats) gives a core of 100.66 x 99.36 um in a die of 102.82 x 101.52 um. The count of 44,593 before the beats gave 99.36 x 99.36 um in 101.52 x 101.52 um, the tile of the first sign-off. The statistics chain pins (640 on each side) are on M4, stat_in on the west edge and stat_out on the east edge, in the same bin and bit order, so that each hop runs straight across a channel. At two M4 tracks a pin they take about 61 um of each edge. All 267 other pins are on M5 on the south edge, grouped by function. No pin is on the north edge.
 
 Inside the tile a placement script fixes the symbol-pipeline registers in four bit-sliced columns, one for each symbol, in symbol order from west to east and bit order from south to north, and the chain registers in columns along the east edge in pin order. It takes the slots from the register names and writes the slot map. A second script checks after routing that every such register is at its slot.
 
@@ -501,7 +501,9 @@ Top
 
 The outline is an L. The lane's ADC and clocking macro owns the north-west notch, and no pin faces it. Tiles 0 to 7 stand in R0 along the southern leg from west to east, with channels of at most 12 um. The hub takes the corner, and tiles 8 to 11 stand above it in the eastern leg, tile 8 lowest, in MY, R0, MY and R0, so that each chain hop runs straight down one side strip from one edge to the same edge of the tile below. A strip along the south edge of the southern leg and one on each side of the eastern leg carry the top's pipeline registers, repeaters and the eastern chain hops. The channels of the southern leg are 4.32 um and have no rows. Those of the eastern leg are 8.64 um and keep their rows for the eastern tiles' feed, collection and gather registers and for the repeaters of the trips that run north over the tiles. The strips are sized by a track budget for each cut: signals crossing the cut against the usable tracks (of those left after the straps, 75% on M2 to M5 and 85% on M6 and M7). Over a tile only M6 and M7 are free.
 
-The worst cut of the southern leg (between tile 7 and the hub) carried about 1,170 signals with the whole table on the bus: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carried about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um. Global routing of that floorplan still overflowed beside the tiles' south pins and in the side strips, so the table is sent in beats (`Table`_), which narrows the table bus from 481 to 161 wires at every cut of both legs.
+The worst cut of the southern leg (between tile 7 and the hub) carried about 1,170 signals with the whole table on the bus: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carried about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um. Global routing of that floorplan still overflowed beside the tiles' south pins and in the side strips, so the table is sent in beats (`Table`_), which narrows the table bus from 481 to 161 wires at every cut of both legs. The plan allowed four beats of about 120 bits, but a fourth beat would reach the bus only one edge before the distance copy, so the bus would lose its two cycles; three beats of 160 bits keep them, and keep both copies at their edges.
+
+Each wire of an eastern chain hop has a repeater (``hop_*``) in the side strip beside its driving pin. The global router limits a net whose pins all lie on M4 to M4 and above, which leaves a hop M5 and M7 in the strip, about 550 tracks for 640 wires at the channel between the two tiles; with a cell pin at its driving end, the long part of the wire may also use M3.
 
 Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), and each eastern tile's distribution registers straight below its feed registers in the hub, so that these trips run north over the tiles on M7 and their repeaters sit in the channels. This leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
 

@@ -437,3 +437,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_clock.rst
+   * - ``top_route_global_9``
+     - top
+     - global route of ``top_place_12`` with 320 table bits taken off (scratch copy)
+     -
+     -
+     -
+     - 30,368
+     -
+     -
+     - top_congestion.rst

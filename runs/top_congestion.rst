@@ -126,3 +126,29 @@ The top was placed again with the tile of ``tile_route_3`` (commit 1fa7177, ``to
     M7             3710131        820494           22.11%             1 /  8 / 10048
 
 The total is 31,203 against 26,038, almost all of the difference on M5 and M7, where the side strips carry the chain hops. Why the hops take more of the strips with the new pin tracks was not examined in this run.
+
+The table in beats, and why the hops stay on M5 and M7
+======================================================
+
+Before the RTL change, the placement ``top_place_12`` was routed globally with 320 of the table's 480 data bits taken off (their broadcast registers' fan-out disconnected in a scratch copy), which is the bus that the beats leave (run ``top_route_global_9``, ten rounds, 4 threads, 24 minutes):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1717111        614239           35.77%             4 /  0 / 231
+    M3             2177610        560550           25.74%             1 /  6 / 310
+    M4             1695389        640143           37.76%             3 /  0 / 94
+    M5             1623860        449811           27.70%             1 / 10 / 19003
+    M6             2313816        345036           14.91%             3 /  0 / 171
+    M7             3710131        558226           15.05%             0 /  6 / 10559
+    Total         13237917       3168005           23.93%            12 / 22 / 30368
+
+    region                  M2      M3      M4      M5      M6      M7    total
+    south strip             35       0      29       0      22       0       86
+    west strip               0     234       0    6357       0    2801     9392
+    east strip               0       0       0   12523       0    7664    20187
+    over the tiles          18      37      16      80     102      82      335
+
+The narrower bus cleared the south strip (4,539 to 86) and the layers M2, M4 and M6, but the side strips' M5 and M7 did not improve. A gcell-by-gcell reading of the west strip at the channel between tiles 9 and 10 explained why: M5 and M7 were over capacity in almost every gcell column of the strip, while M3 carried about half of its share, and the nets crossing there were the 640 wires of the hop from tile 10 to tile 9, on M5 (329) and M7 (217) and almost none on M3. The global router sets each net's lowest layer to its lowest pin layer. A hop wire has only its two M4 tile pins, so it may use M4 and above, which leaves it M5 and M7 for the run down the strip: about 550 tracks for 640 wires, while the router's first, two-dimensional stage counts the strip's M3 as well and sees no shortage. Detailed routing has no such limit.
+
+Each of the three hops between eastern tiles therefore gets a repeater in the strip at the middle of every wire (``flow/llr_top/place.tcl``), whose cell pin lets both halves use M3. Wires that the timing-driven placement has already buffered keep their buffer. The repeaters are kept through timing repair (dont_touch).

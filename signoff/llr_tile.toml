@@ -12,7 +12,7 @@ gds = "$tile_build/7_eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/llr_tile.func.sdc"]
+sdc = ["flow/constraints/llr_tile.func.sdc", "flow/constraints/llr_tile.func_mode.sdc"]
 
 [[mode]]
 name = "shift"

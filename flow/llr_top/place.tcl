@@ -40,6 +40,58 @@ puts "scan output buffers: [scan_buffer_outputs scan_out]"
 read_sdc flow/constraints/llr_top.func.sdc
 estimate_parasitics -placement
 
+# repeaters of the eastern chain hops. Each hop runs about 110 um down one side strip between pins that are
+# all on M4, and the global router limits a net whose pins all lie on one layer to that layer and above,
+# which leaves it M5 and M7 in the strip: 640 wires against about 550 tracks. A repeater in the strip
+# beside each driving pin gives the long part of the wire a cell pin, so that it may also use M3, and
+# drives it in place of the tile's port. The repeaters are kept through timing repair.
+set hop_cell BUFx4f_ASAP7_75t_L
+set hop_offset [expr {$macro_halo + 1.0}]
+# tile t takes its chain from tile t + 1 for t = 8 to 10; a wire that the timing-driven placement has
+# already buffered has its cell pin
+set hop_count 0
+set hop_buffered 0
+for {set t 8} {$t < 11} {incr t} {
+  set tile [$block findInst u_tile_$t]
+  foreach iterm [$tile getITerms] {
+    if {![string match stat_in_* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+      incr hop_buffered
+      continue
+    }
+    set out [$driver getBBox]
+    set in [$iterm getBBox]
+    set source [[$driver getInst] getBBox]
+    if {([$out xMin] + [$out xMax]) / 2 <= [$source xMin]} {
+      set x [expr {[ord::dbu_to_microns [$source xMin]] - $hop_offset}]
+    } else {
+      set x [expr {[ord::dbu_to_microns [$source xMax]] + $hop_offset}]
+    }
+    set y [ord::dbu_to_microns [expr {([$out yMin] + [$out yMax]) / 2}]]
+    insert_buffer -buffer_cell $hop_cell -net [sta::find_net [$net getName]] -location [list $x $y] \
+      -buffer_name hop_$hop_count -net_name hop_net_$hop_count
+    incr hop_count
+  }
+}
+set hop_repeaters {}
+foreach inst [$block getInsts] {
+  if {[string match hop_* [$inst getName]]} {
+    lappend hop_repeaters [$inst getName]
+  }
+}
+puts "chain hop repeaters: [llength $hop_repeaters] inserted, $hop_buffered wires already buffered"
+if {[llength $hop_repeaters] != $hop_count || $hop_count + $hop_buffered != 3 * 640} {
+  error "chain hop repeaters: $hop_count inserted and $hop_buffered already buffered, against 640 wires for each of the three hops between eastern tiles"
+}
+set_dont_touch [get_cells $hop_repeaters]
+
 # a cell that drives a long wire does so through a strong buffer beside it; gated clocks are left to the
 # clock tree. The repeater planner spaces the
 # repeaters of a net by the strength of its original driver, which behind a scan flop gives one every 50 um

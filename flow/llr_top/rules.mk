@@ -4,7 +4,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_UNITS := top_*
 TOP_THREADS := 4
 # the rebuilt tile's die, for the stand-in when the top is placed before the tile
-TOP_TILE_SIZE ?= 101.52 101.52
+TOP_TILE_SIZE ?= 102.816 101.52
 TOP_TILE_FLOORPLAN = $(wildcard $(TILE_BUILD)/2_floorplan.odb)
 TOP_TILE_LEF = $(or $(wildcard $(TILE_BUILD)/llr_tile.lef),$(TOP_BUILD)/llr_tile_standin.lef)
 TOP_TILE_LIBS = $(wildcard $(TILE_BUILD)/llr_tile_SS.lib $(TILE_BUILD)/llr_tile_FF.lib)

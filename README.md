@@ -30,7 +30,7 @@ The routed tile (run `tile_route_3`): the scripted symbol-pipeline registers in 
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`).
+RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`); and the table is sent to the tiles in three beats of 160 bits (commit 75338d3), because the top's global route overflowed beside the tiles' south pins, where the 481-wire table bus ran (`runs/top_congestion.rst`). The beats keep both table copies at their edges, so the function at the ports is unchanged and the bench's cases were not regenerated.
 
 Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; the tile's full sign-off (SIGNOFF PASS, `tile_signoff_3`); the top's placement with the tile's views within 5% of the period under ideal clocks; the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
 
