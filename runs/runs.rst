@@ -447,3 +447,73 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_congestion.rst
+   * - ``tile_route_4``
+     - tile
+     - GDS with the table in beats (commit 75338d3)
+     - -56.5 (``scan_en`` low)
+     -
+     - +5.9
+     - 0
+     - 0
+     - 6,691
+     - tile_beats.rst
+   * - ``tile_signoff_4``
+     - tile
+     - ``signoff run --record``: SIGNOFF FAIL (slack, electrical)
+     - -122.8
+     -
+     - +5.3
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,648
+     - tile_beats.rst
+   * - ``tile_eco_route_2``
+     - tile
+     - resizing ECO ``8_eco`` on ``tile_route_4``, routed clean, not adopted
+     - -126.8 (sign-off)
+     -
+     -
+     - 0
+     - 0
+     - 6,707
+     - tile_beats.rst
+   * - ``top_place_13``
+     - top
+     - placement with the rebuilt tile's views, repeaters at the hops' middles
+     - -28.6
+     - -44
+     -
+     - not routed
+     -
+     - 11,193
+     - top_congestion.rst
+   * - ``top_route_global_11``
+     - top
+     - global route of ``top_place_13``
+     -
+     -
+     -
+     - 3,602
+     -
+     -
+     - top_congestion.rst
+   * - ``top_route_global_10``
+     - top
+     - global route of ``top_place_e2`` (interim tile views, repeaters at the hops' middles)
+     - -477.6 (global-route parasitics)
+     - -29,105
+     -
+     - 2,706
+     -
+     -
+     - top_congestion.rst
+   * - ``tile_signoff_6``
+     - tile
+     - ``signoff run --record`` with ``scan_en`` and ``test_mode`` low in func: SIGNOFF FAIL (slack, electrical)
+     - -51.2
+     - -99.5
+     - +5.3
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,648
+     - tile_beats.rst

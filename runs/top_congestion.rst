@@ -151,4 +151,35 @@ Before the RTL change, the placement ``top_place_12`` was routed globally with 3
 
 The narrower bus cleared the south strip (4,539 to 86) and the layers M2, M4 and M6, but the side strips' M5 and M7 did not improve. A gcell-by-gcell reading of the west strip at the channel between tiles 9 and 10 explained why: M5 and M7 were over capacity in almost every gcell column of the strip, while M3 carried about half of its share, and the nets crossing there were the 640 wires of the hop from tile 10 to tile 9, on M5 (329) and M7 (217) and almost none on M3. The global router sets each net's lowest layer to its lowest pin layer. A hop wire has only its two M4 tile pins, so it may use M4 and above, which leaves it M5 and M7 for the run down the strip: about 550 tracks for 640 wires, while the router's first, two-dimensional stage counts the strip's M3 as well and sees no shortage. Detailed routing has no such limit.
 
-Each of the three hops between eastern tiles therefore gets a repeater in the strip at the middle of every wire (``flow/llr_top/place.tcl``), whose cell pin lets both halves use M3. Wires that the timing-driven placement has already buffered keep their buffer. The repeaters are kept through timing repair (dont_touch).
+Each of the three hops between eastern tiles therefore gets a repeater in the strip for every wire (``flow/llr_top/place.tcl``), whose cell pin lets the wire use M3. Wires that the timing-driven placement has already buffered keep their buffer. The repeaters are kept through timing repair (dont_touch).
+
+Repeaters at the middle of each hop wire
+----------------------------------------
+
+The first version put each repeater at the middle of its wire. Two placements were routed globally with it (ten rounds, 4 threads), both with the RTL of the beats (commit 75338d3) and with ``place.tcl`` as it then stood, which was not committed:
+
+- ``top_place_e2`` with interim tile views (abstract and Liberty written from the rebuilt tile's clock-tree database with estimated parasitics, in a scratch folder), run ``top_route_global_10``: total overflow 2,706 (M2 648, M3 55, M4 355, M5 79, M6 1,498, M7 71), of which 54 in the west strip, 1 in the east strip, 1,343 over the tiles and 1,208 in channels and margins.
+- ``top_place_13`` (``make top-place``) with the rebuilt tile's views of ``7_eco``: WNS -28.6 ps and TNS -44.1 ps under ideal clocks, 11,193 um2 of cells, 1,773 repeaters inserted and 147 hop wires already buffered; its global route ``top_route_global_11``:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1724047        686904           39.84%             5 /  0 / 831
+    M3             2188294        770858           35.23%             1 /  2 / 85
+    M4             1700526        690550           40.61%             4 /  0 / 475
+    M5             1622259        419409           25.85%             1 /  6 / 101
+    M6             2333453        463147           19.85%             4 /  1 / 2014
+    M7             3750761        496781           13.24%             2 /  3 / 96
+    Total         13319340       3527649           26.49%            17 / 12 / 3602
+
+    region                  M2      M3      M4      M5      M6      M7    total
+    south strip             15       0       8       0      10       0       33
+    hub                      1      12       0      24       6      11       54
+    west strip               4      35       4      19       1      15       78
+    east strip               0       0       0       1       0       0        1
+    over the tiles          41      15      64      50    1569      42     1781
+    channels, margins      770       3     399       0     426       0     1598
+
+The side strips went from 9,392 and 20,187 units to 78 and 1. What is left is horizontal, 2,300 of the 3,602 units in the gcells at the western edge of the eastern tile column (x 875 to 900 um) next to the channels between tiles 8 and 9, 9 and 10, and 10 and 11, on M6 over the tiles' edge and on M2, M4 and M6 in the channels' western ends. These are the places where the hop wires, the repeaters in the west strip and the channels' repeaters meet; the nets in those gcells were not yet read.
+
+On the global route's parasitics (``top_place_e2``) the hop paths through a middle repeater came out at up to -477.6 ps: 565 ps through the repeater and 267 ps after it, for about 200 um of pin-to-pin length on average (a reading of ``top_place_13``: mean 198 um, 591 of 1,773 repeaters over 150 um), since legalization had moved the repeaters along the strip. Committed ``place.tcl`` (commit dcdf296) therefore puts each repeater, a BUFx4f, beside the driving tile pin, where it drives the long part of the wire.

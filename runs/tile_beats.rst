@@ -1,0 +1,60 @@
+=========================
+The tile with table beats
+=========================
+
+The tile was built again from synthesis with the table in three beats (commit 75338d3): ``make tile-final tile-views`` at 8 threads (run ``tile_route_4``, about 2 h 20 min). The previous, signed-off tile is that of ``tile_signoff_3``.
+
+Build
+=====
+
+- Synthesis: 45,002 cells before the scan swap (44,593 before the beats); ``tile_table`` 1,380 cells with its 200 staging flip-flops and a third clock gate.
+- Floorplan: the core grew by one placement step to 100.66 x 99.36 um in a die of 102.82 x 101.52 um (utilization 58.1%). The south edge has 267 pins (587 before).
+- Clock tree stage: setup +8.8 ps at SS, hold +8.1 ps at FF (flow report, placement parasitics).
+- Route: 0 router violations. The flow's report after extraction read setup -164.4 ps at SS, and after the threshold swaps (``7_eco``) -128.1 ps, hold +5.9 ps. 53,655 cells and 1,476 taps, 66.9% routed utilization, SLVT 27.3%.
+
+Every path in the flow's worst list starts at ``scan_en``. The flow's constraints leave ``scan_en`` free, with an input budget of 361 ps, so that repair sees the scan paths. Its buffer tree here is poor: the port buffer drives a BUFx12f whose net runs about 60 um to 16 further buffers, one of which (a BUFx5) drives 52 scan-enable pins in 290 ps at SS.
+
+A timing run of the same database with ``scan_en`` held at 0 (own STA session, extracted parasitics) gave setup -56.5 ps at SS and hold +5.9 ps at FF. The worst endpoint is ``u_table.beat_1_q[5]``: each ``table_beat`` bit now goes to up to three flip-flops (a copy or staged beat 0, staged beat 1, and the distance copy), which the placer puts beside their readers, so the port's net is long, and the tile's input budget for the table is 600 ps of the single cycle.
+
+Sign-off, first run
+===================
+
+``signoff run signoff/llr_tile.toml --record`` on ``7_eco`` (run ``tile_signoff_4``): SIGNOFF FAIL, 24 checks passed (lock, placement, design, size, structure, equiv, parasitics, corners, grid, crossings, lvs, bench, coverage, exceptions, clocks, constrained, sdc, power, routing, gatesim, ir, mutants, drc on 36 of 121 windows, rtl), two failed:
+
+::
+
+    fail setup/func/SS: -0.12277 ns (at least 0), scan_en to u_table.threshold_q[74]$_DFF_P_/SE; 520 of 10413 endpoints miss
+    fail slew/func/SS: 23 pins over; worst place14534/A 0.5179 ns (at most 0.32), place14530/A 0.5156 ns (at most 0.32)
+
+The slew misses are the scan-enable tree's buffers (0.51 to 0.52 ns), the D pins of two distance-copy bits and two staged beat-1 bits (0.37 to 0.47 ns), and eight pins just over the limit (0.323 to 0.332 ns); the shift mode reads the same pins.
+
+Resizing ECO
+============
+
+``flow/llr_tile/8_eco.tcl`` was run on ``7_eco`` in a scratch folder (run ``tile_eco_route_2``): repair_design found 4 slew misses on the flow's parasitics and added one buffer; setup repair went from -128.1 ps to an estimated -15.3 ps (142 cells resized, 44 cloned, all of the remaining misses on ``scan_en``), hold repair added 55 buffers, and the 1,122 nets whose cells changed were routed again, to 0 router violations after six iterations (about 40 minutes). Sign-off's timing checks on that database (``tile_signoff_5``, stopped after them) were worse than before: setup -126.8 ps from ``table_beat[4]`` to ``u_table.exponent_q[48]``, 44 endpoints, and 37 pins over the slew limit, the worst on buffers that the repair had cloned in the scan-enable tree (0.576 ns). The repair worked on the global route's estimates of the nets that it touched, which the extraction after detailed routing did not confirm. ``8_eco`` was not adopted; the views and the GDS still come from ``7_eco``.
+
+Functional mode at sign-off
+===========================
+
+The top's functional mode holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and drives the tiles' ports from them. The tile's functional mode at sign-off read only the flow's constraints, which leave both free, so it timed the scan enable as functional data. ``flow/constraints/llr_tile.func_mode.sdc`` now adds the case analysis for sign-off only; the flow's constraints and builds are unchanged. The change of ``scan_en`` between shift and capture is timed in neither mode, which is written in that file.
+
+Sign-off with the functional mode's case analysis
+-------------------------------------------------
+
+``signoff run signoff/llr_tile.toml --record`` on ``7_eco`` with the new functional mode (run ``tile_signoff_6``): SIGNOFF FAIL, 24 checks passed, slack and electrical failed:
+
+::
+
+    fail setup/func/SS: -0.05119 ns (at least 0), table_beat[5] to u_table.beat_1_q[5]$_DFF_P_/D; 4 of 6937 endpoints miss, by 0.0995 ns in all
+    fail slew/func/SS: 23 pins over; worst place14534/A 0.5179 ns (at most 0.32), place14530/A 0.5156 ns (at most 0.32)
+
+Setup at TT and FF, hold at every corner (+5.3 ps) and the shift mode's timing pass. The 23 slew misses are those of ``tile_signoff_4``. Both items stand in ``signoff/pending`` with these figures. Power on the bench's workload is 23.45 mW at TT, 306,605 um of wire.
+
+What the tile needs next
+========================
+
+- A scan-enable tree that is built for its load, for instance by the flow's repair with a fan-out limit on that net at placement, since the slew limit holds in every mode.
+- Short input nets for the table: the staging and copy flip-flops of each ``table_beat`` bit kept near the south pins, or each port net buffered at the pin, with a slew margin at the global-route repair.
+- The two-cycle relation of the table bus could also be stated at the tile (the tile writes each copy and staged beat two or more edges after the beat reaches the bus, as at the top), which would give these paths two cycles, with that proof.
+
+Each of these changes the tile's placement, so they need a new build of the tile from placement (about 2 h 20 min at 8 threads).

@@ -2,51 +2,51 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: it is routed to GDS with its hand-off views, and a full `signoff run` gives SIGNOFF PASS (run `tile_signoff_3`). The top places within the timing goal with the tile's views and has a clock trunk, but its global route still overflows and its setup after the clock tree misses by about 134 ps, so it has no route or GDS yet, and `signoff run` has not been run in full at the top.
+The design is **not signed off**. The tile was signed off (SIGNOFF PASS, run `tile_signoff_3`) before the table was sent in beats; the tile built with the beats is routed to GDS with its hand-off views, but its full `signoff run` fails on two checks (run `tile_signoff_6`): setup at SS misses by 51.2 ps on four table input paths, and 23 pins are over the slew limit, most of them in the scan-enable tree. The top places within the timing goal with the tile's views; the beats and the chain-hop repeaters took its global-route overflow from 31,203 to 3,602 units, which is still not zero, so the top has no route or GDS yet, and `signoff run` has not been run in full at the top.
 
 ![routed tile](runs/tile_route_3.png)
 
-The routed tile (run `tile_route_3`): the scripted symbol-pipeline registers in their columns and the statistics chain registers along the east edge are drawn in red.
+The routed tile of the first sign-off (run `tile_route_3`): the scripted symbol-pipeline registers in their columns and the statistics chain registers along the east edge are drawn in red.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile routed and extracted: +0.7 ps at sign-off; top placed with the signed-off tile's views: WNS -22.2 ps (ideal clocks), -133.6 ps after the clock trunk | `tile_signoff_3` (tile built at 30912e5), `top_place_12`, `top_cts_4` (1fa7177) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +8.1 ps at sign-off; top after the clock trunk: -5.3 ps at FF | `tile_signoff_3`, `top_cts_4` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile with beats, routed and extracted: -51.2 ps at sign-off on 4 endpoints (before the beats +0.7 ps, `tile_signoff_3`); top placed with the tile's views: WNS -28.6 ps (ideal clocks); after the clock trunk on the earlier placement -133.6 ps | `tile_signoff_6` (tile built at 75338d3), `top_place_13` (dcdf296 but hop repeaters at the wires' middles), `top_cts_4` (1fa7177) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +5.3 ps at sign-off; top after the clock trunk: -5.3 ps at FF | `tile_signoff_6`, `top_cts_4` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 27.3% of 54,211 cells (routed, after the ECO, `tests/targets/vt_share.tcl`); top 17.7% of 89,809 cells after the clock tree (flow report) | `tile_route_3`, `top_cts_4` |
-| tile starting utilization | 58% | 58.0% (67.6% routed with taps, `tests/targets/utilization.tcl`) | `tile_route_3` |
-| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_12` |
-| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_12` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.274% (VDD), 0.264% (VSS); top not run | `tile_signoff_3` |
+| SLVT share | at most 32% at each level | tile 27.3% of 53,655 cells (routed, flow report); top 17.7% of 89,809 cells after the clock tree (flow report) | `tile_route_4`, `top_cts_4` |
+| tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_4` |
+| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_13` |
+| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_13` |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_6`; 0.274% and 0.264% in `tile_signoff_3`); top not run | `tile_signoff_6` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.8 ps SS, 24.0 ps TT, 27.5 ps FF; insertion 206 ps at SS (mean); top not routed | `tile_route_3` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
-| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_3` |
-| cells (estimates) | tile about 27,000; top about 18,000 | tile 44,593 (CANDIDATES = 3); top 55,380 | synthesis, 7938a78 (tile), 6946499 (top) |
-| tile power at TT | | 23.2 mW on the bench's workload | `tile_signoff_3` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks; top: not run | `tile_signoff_3` |
+| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_4` |
+| top global-route overflow | none before detailed routing | 3,602 units (31,203 before the beats and the hop repeaters) | `top_route_global_11`, `top_route_global_8` |
+| cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 55,706 | synthesis, 75338d3 |
+| tile power at TT | | 23.45 mW on the bench's workload | `tile_signoff_6` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL, 24 checks pass, slack and electrical fail (both pending); top: not run | `tile_signoff_6` |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`); and the table is sent to the tiles in three beats of 160 bits (commit 75338d3), because the top's global route overflowed beside the tiles' south pins, where the 481-wire table bus ran (`runs/top_congestion.rst`). The beats keep both table copies at their edges, so the function at the ports is unchanged and the bench's cases were not regenerated.
 
-Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; the tile's full sign-off (SIGNOFF PASS, `tile_signoff_3`); the top's placement with the tile's views within 5% of the period under ideal clocks; the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
+Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; the tile's full sign-off before the beats (SIGNOFF PASS, `tile_signoff_3`); the top's placement with the tile's views within 5% of the period under ideal clocks; the side strips' global-route overflow (79 units left of 29,579, `runs/top_congestion.rst`); the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's global-route overflow (31,203 with the signed-off tile, `top_route_global_8`; 26,038 with the earlier tile and 34,643 before the trips were moved over the tile column, `runs/top_congestion.rst`): the side strips' M5 and M7 overfill when layers are assigned, and the southern buses run in the south strip beside the tiles' pins while M6 over the tile row is a third used. The plan's fallback, the table in three beats of two cycles each, would take about 320 nets off every cut without changing the ports. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
-- the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -133.6 ps and hold -5.3 ps after the tree (`top_cts_4`, `runs/top_clock.rst`);
-- the tile's setup margin at sign-off is 0.7 ps, thinner than the few picoseconds by which flat timing has read blocks worse than alone;
-- the resizing ECO stage `8_eco` (`make tile-eco-route`), not needed by the rebuilt tile, stops in repair_design (`RSZ-0074`);
+- the tile with the beats (`runs/tile_beats.rst`): setup at SS -51.2 ps on four paths from `table_beat` to the staged beat 1, and 23 pins over the slew limit, most in the scan-enable tree, whose buffers the flow's placement repair spread over about 60 um. Both need a new build from placement: a scan-enable tree built for its load, and short table input nets. A resizing ECO (`8_eco`) routed clean but read worse at sign-off (-126.8 ps, 37 slew misses) and was not adopted;
+- the top's global-route overflow (3,602 units on `top_place_13`, `top_route_global_11`), now mostly horizontal at the western edge of the eastern tile column beside the channels; the placement with the hop repeaters beside the driving pins (commit dcdf296) has not been routed globally yet. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
+- the top's timing on global-route parasitics, where the hop repeaters at the wires' middles cost up to 477.6 ps (`top_route_global_10`), and the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -133.6 ps and hold -5.3 ps after the tree (`top_cts_4`, `runs/top_clock.rst`);
 - the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_3`, and on the placed top `top_place_11`: 16 chains of 3,052 to 3,053 flip-flops, 6,107 random bits through each);
 - the sizes: the tile and the top are both well above their estimates;
 - four mutants whose effect cannot reach a port (`runs/mutants.rst`).
 
 ## Running it
 
-The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit 2e64411, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 24 minutes on a machine busy with other flow runs (about 17 minutes on an idle machine at e2f982b).
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit dcdf296, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 28 minutes on a machine busy with other flow runs (about 17 minutes on an idle machine at e2f982b).
 
 `make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make top-place`, `make top-cts`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
