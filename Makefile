@@ -121,4 +121,4 @@ signoff: tile-final tile-views top-final
 # scan shift through every chain of both levels, on the final databases
 .PHONY: scan-shift
 scan-shift:
-	TILE_DB=$(TILE_BUILD)/7_eco.odb TOP_DB=$(TOP_BUILD)/6_final.odb tests/scan_shift/run.sh
+	TILE_DB=$(TILE_BUILD)/$(TILE_FINAL).odb TOP_DB=$(TOP_BUILD)/6_final.odb tests/scan_shift/run.sh

@@ -503,7 +503,7 @@ The outline is an L. The lane's ADC and clocking macro owns the north-west notch
 
 The worst cut of the southern leg (between tile 7 and the hub) carried about 1,170 signals with the whole table on the bus: samples, the 481-bit table, LLRs, maps and entry states. M6 over the tile row gives about 950 tracks, so the south strip takes the rest. The worst cut of the eastern leg carried about 1,730 signals with the 640-wire chain hop, which runs down one side strip on M3, M5 and M7 and needs about 18.6 um of strip. The side strips are 19 um wide, within the 20 um limit. The first outline from these figures was about 930 x 512 um. With the tile of 101.52 x 101.52 um, the hub sized from the top's synthesized area, eastern channels of 8.64 um and a north band of 10.80 um, the floorplan script gives an outline of 990.14 x 578.88 um. Global routing of that floorplan still overflowed beside the tiles' south pins and in the side strips, so the table is sent in beats (`Table`_), which narrows the table bus from 481 to 161 wires at every cut of both legs. The plan allowed four beats of about 120 bits, but a fourth beat would reach the bus only one edge before the distance copy, so the bus would lose its two cycles; three beats of 160 bits keep them, and keep both copies at their edges.
 
-Each wire of an eastern chain hop has a repeater (``hop_*``) in the side strip beside its driving pin. The global router limits a net whose pins all lie on M4 to M4 and above, which leaves a hop M5 and M7 in the strip, about 550 tracks for 640 wires at the channel between the two tiles; with a cell pin at its driving end, the long part of the wire may also use M3.
+Each wire of an eastern chain hop has a repeater (``hop_*``) in the side strip at its middle. The global router limits a net whose pins all lie on M4 to M4 and above, which leaves a hop M5 and M7 in the strip, about 550 tracks for 640 wires at the channel between the two tiles; with a cell pin at its middle, each half may also use M3.
 
 Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), and each eastern tile's distribution registers straight below its feed registers in the hub, so that these trips run north over the tiles on M7 and their repeaters sit in the channels. This leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
 

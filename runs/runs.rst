@@ -517,3 +517,53 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0 (36 of 121 windows)
      - 6,648
      - tile_beats.rst
+   * - ``tile_eco_route_3``
+     - tile
+     - targeted ECO ``8_eco``: 12 buffers on 13 nets, 24 nets routed again, 0 router violations
+     - -16.8 (flow, ``scan_en`` free)
+     -
+     - +6.2
+     - 0
+     - 0
+     -
+     - tile_beats.rst
+   * - ``tile_eco_check_3``
+     - tile
+     - ``signoff run --only lock,slack,electrical`` on ``tile_eco_route_3``: electrical passes, slack fails
+     - -1.7
+     - -1.7
+     - -0.5 (SS)
+     - 0
+     -
+     -
+     - tile_beats.rst
+   * - ``top_place_14``
+     - top
+     - placement with the hop repeaters beside the driving pins: legalization failed (DPL-0036, 40 cells)
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - top_congestion.rst
+   * - ``tile_signoff_7``
+     - tile
+     - ``signoff run --record`` on ``8_eco``: SIGNOFF FAIL (electrical only by a stale pending row; slack open)
+     - -1.7
+     - -1.7
+     - -0.5 (SS)
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,649
+     - tile_beats.rst
+   * - ``tile_signoff_8``
+     - tile
+     - ``signoff run --record`` on ``8_eco`` with the pending list updated: SIGNOFF OPEN (25 pass, slack pending)
+     - -1.7
+     - -1.7
+     - -0.5 (SS)
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,649
+     - tile_beats.rst

@@ -1,15 +1,15 @@
 name,figure,value
 llr_tile,bench_latency_cycles,19
 llr_tile,bench_symbols_per_cycle,48
-llr_tile,cell_area_um2,6647.52
+llr_tile,cell_area_um2,6648.92
 llr_tile,core_area_um2,10001.2
 llr_tile,die_area_um2,10437.9
 llr_tile,excepted_endpoints,0
 llr_tile,exceptions,4
-llr_tile,hold_slack_ns,0.005331
+llr_tile,hold_slack_ns,-0.000539
 llr_tile,period_ns,0.9033
-llr_tile,power_mw,23.451
-llr_tile,setup_slack_ns,-0.05119
+llr_tile,power_mw,23.4489
+llr_tile,setup_slack_ns,-0.001657
 llr_tile,synth_cells,44995
 llr_tile,timed_endpoints,15278
-llr_tile,wire_length_um,306605
+llr_tile,wire_length_um,306243

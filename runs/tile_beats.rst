@@ -12,6 +12,8 @@ Build
 - Clock tree stage: setup +8.8 ps at SS, hold +8.1 ps at FF (flow report, placement parasitics).
 - Route: 0 router violations. The flow's report after extraction read setup -164.4 ps at SS, and after the threshold swaps (``7_eco``) -128.1 ps, hold +5.9 ps. 53,655 cells and 1,476 taps, 66.9% routed utilization, SLVT 27.3%.
 
+.. image:: tile_route_4.png
+
 Every path in the flow's worst list starts at ``scan_en``. The flow's constraints leave ``scan_en`` free, with an input budget of 361 ps, so that repair sees the scan paths. Its buffer tree here is poor: the port buffer drives a BUFx12f whose net runs about 60 um to 16 further buffers, one of which (a BUFx5) drives 52 scan-enable pins in 290 ps at SS.
 
 A timing run of the same database with ``scan_en`` held at 0 (own STA session, extracted parasitics) gave setup -56.5 ps at SS and hold +5.9 ps at FF. The worst endpoint is ``u_table.beat_1_q[5]``: each ``table_beat`` bit now goes to up to three flip-flops (a copy or staged beat 0, staged beat 1, and the distance copy), which the placer puts beside their readers, so the port's net is long, and the tile's input budget for the table is 600 ps of the single cycle.
@@ -50,11 +52,32 @@ Sign-off with the functional mode's case analysis
 
 Setup at TT and FF, hold at every corner (+5.3 ps) and the shift mode's timing pass. The 23 slew misses are those of ``tile_signoff_4``. Both items stand in ``signoff/pending`` with these figures. Power on the bench's workload is 23.45 mW at TT, 306,605 um of wire.
 
+Targeted ECO
+============
+
+``flow/llr_tile/8_eco.tcl`` was rewritten to mend only what sign-off reads on the extracted parasitics (run ``tile_eco_route_3``): it lists every input pin over a slew limit of 290 ps (30 ps inside the kit's 320 ps) in any mode, and every endpoint of a setup miss at SS in the functional mode (``scan_en`` and ``test_mode`` low), takes the net of each (13 nets: the scan-enable tree's long branch, the table input nets of the missing copies and staged beats, and the net of the eight pins just over the limit), and gives the loads of each net that lie more than 15 um from its driver a BUFx4f at their centroid. Only the new buffers move when legalizing; the 24 nets that they touch are routed again. 12 buffers were added, and the route reached 0 violations in about 40 minutes at 8 threads on a loaded machine.
+
+``signoff run --only lock,slack,electrical`` on that database, from a copy of the configuration that names ``8_eco`` (run ``tile_eco_check_3``): electrical passes (13 of 13); slack misses on two endpoints by less than 2 ps:
+
+::
+
+    fail setup/func/SS: -0.001657 ns (at least 0), u_llr.difference_factor_q[2]$_DFF_P_/QN to u_llr.factor_product_q[159]$_DFF_P_/D; 1 of 6937 endpoints miss
+    fail hold/func/SS: -0.000539 ns (at least 0), table_beat[58] to u_table.threshold_q[68]$_DFF_P_/D; 1 of 6937 endpoints miss
+    fail hold/shift/SS: -0.000539 ns (at least 0), table_beat[58] to u_table.threshold_q[68]$_DFF_P_/D; 1 of 6937 endpoints miss
+
+The setup miss is the LLR factor product, which was the thinnest path of the first sign-off too (+0.7 ps); the hold miss is a table input whose net was not split. ``8_eco`` is now the tile's final stage (``TILE_FINAL`` in ``flow/llr_tile/backend.mk``): its database, views and GDS are handed off, and ``make tile-final`` includes it. The broad resizing version of the stage (``tile_eco_route_2`` above) is replaced.
+
+Sign-off of the ECO'd tile
+--------------------------
+
+``signoff run signoff/llr_tile.toml --record`` on ``8_eco`` (run ``tile_signoff_7``): 24 checks passed, among them drc (36 of 121 windows), lvs, equiv, gatesim, ir, power and mutants; slack was open under its pending row, with the figures above; electrical passed every one of its 13 items and failed only because the pending row ``llr_tile:electrical`` had nothing left under it, so the verdict was SIGNOFF FAIL. The row was removed and the slack row given the new figures, and the run was repeated (``tile_signoff_8``): SIGNOFF OPEN, 25 checks passed, slack open under its pending row.
+
 What the tile needs next
 ========================
 
 - A scan-enable tree that is built for its load, for instance by the flow's repair with a fan-out limit on that net at placement, since the slew limit holds in every mode.
 - Short input nets for the table: the staging and copy flip-flops of each ``table_beat`` bit kept near the south pins, or each port net buffered at the pin, with a slew margin at the global-route repair.
 - The two-cycle relation of the table bus could also be stated at the tile (the tile writes each copy and staged beat two or more edges after the beat reaches the bus, as at the top), which would give these paths two cycles, with that proof.
+- The last two misses (setup -1.7 ps on the LLR factor product, hold -0.5 ps at SS on one table input) need one more ECO round, or margin from the changes above.
 
-Each of these changes the tile's placement, so they need a new build of the tile from placement (about 2 h 20 min at 8 threads).
+The first three change the tile's placement, so they need a new build of the tile from placement (about 2 h 20 min at 8 threads); the targeted ECO then has less to mend.

@@ -180,6 +180,8 @@ The first version put each repeater at the middle of its wire. Two placements we
     over the tiles          41      15      64      50    1569      42     1781
     channels, margins      770       3     399       0     426       0     1598
 
+.. image:: top_place_13.png
+
 The side strips went from 9,392 and 20,187 units to 78 and 1. What is left is horizontal, 2,300 of the 3,602 units in the gcells at the western edge of the eastern tile column (x 875 to 900 um) next to the channels between tiles 8 and 9, 9 and 10, and 10 and 11, on M6 over the tiles' edge and on M2, M4 and M6 in the channels' western ends. These are the places where the hop wires, the repeaters in the west strip and the channels' repeaters meet; the nets in those gcells were not yet read.
 
-On the global route's parasitics (``top_place_e2``) the hop paths through a middle repeater came out at up to -477.6 ps: 565 ps through the repeater and 267 ps after it, for about 200 um of pin-to-pin length on average (a reading of ``top_place_13``: mean 198 um, 591 of 1,773 repeaters over 150 um), since legalization had moved the repeaters along the strip. Committed ``place.tcl`` (commit dcdf296) therefore puts each repeater, a BUFx4f, beside the driving tile pin, where it drives the long part of the wire.
+On the global route's parasitics (``top_place_e2``) the hop paths through a middle repeater came out at up to -477.6 ps: 565 ps through the repeater and 267 ps after it, for about 200 um of pin-to-pin length on average (a reading of ``top_place_13``: mean 198 um, 591 of 1,773 repeaters over 150 um), since legalization had moved the repeaters along the strip. Commit dcdf296 therefore put each repeater, a BUFx4f, beside the driving tile pin, where it would drive the long part of the wire. Its placement (``top_place_14``, ``make top-place`` stages run directly in a scratch folder, 4 threads) first stopped at a drive buffer that could not be inserted after a dont_touch repeater (``RSZ-3003``), and, with such drivers skipped, at the second legalization, which could not place 40 repair buffers (``DPL-0036``): 640 repeaters beside the pins of one tile edge crowd the strip there. The repeaters are back at the middle of each wire, as in ``top_place_13``, and the hop delay on global-route parasitics stays open; spreading the repeaters across the strip's width near the driving pins has not been tried.

@@ -25,31 +25,94 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# the misses are read as sign-off reads them, on extracted parasitics: slew in every mode, with a limit
+# 30 ps inside the kit's 320 ps, and setup in functional mode, with the scan enable and test mode low
+set split_cell BUFx4f_ASAP7_75t_L
+set_max_transition 290 [current_design]
+
+# nets to split: those with a load pin over the slew limit in either corner, and those whose load pin ends
+# a setup miss at SS
+set nets [dict create]
+report_check_types -max_slew -violators > $reports/eco_slew_before.txt
+set file [open $reports/eco_slew_before.txt r]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {![llength $pin]} {
+      error "slew ECO: no pin $pin_name"
+    }
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+}
+close $file
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    dict set nets [get_full_name $net] $net
+  }
+}
+puts "nets to split: [dict size $nets]"
+
+# each such net: the loads farther than 15 um from the driver get a buffer at their centroid
 remove_fillers
 global_route -start_incremental
-
-# an output port driven straight by logic gets a buffer of its own. The scan chains are stitched after
-# the placement stage buffers the ports, so the last flop of a chain can drive its port directly.
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set net [$bterm getNet]
+set split 0
+dict for {name sta_net} $nets {
+  set net [sta::sta_to_db_net $sta_net]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set pin [$bterm getBBox]
-  insert_buffer -buffer_cell $driver_cell -net [sta::find_net [$net getName]] -load_pins [get_ports [$bterm getName]] \
-    -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
-    -buffer_name port_buffer -net_name port_net
-  incr buffered
+  if {$driver eq "NULL"} {
+    set terms [$net getBTerms]
+    if {![llength $terms]} continue
+    set box [[lindex $terms 0] getBBox]
+  } else {
+    set box [$driver getBBox]
+  }
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  set sx 0
+  set sy 0
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) < [ord::microns_to_dbu 15]} continue
+    lappend far $pin
+    incr sx $x
+    incr sy $y
+  }
+  if {![llength $far]} continue
+  set x [ord::dbu_to_microns [expr {$sx / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sy / [llength $far]}]]
+  insert_buffer -buffer_cell $split_cell -net $sta_net -load_pins $far \
+    -location [list $x $y] -buffer_name split -net_name split_net
+  incr split
 }
-puts "output ports given a buffer: $buffered"
+puts "nets split: $split"
 
-# slew, capacitance and the last setup misses, with the kit's sizes as well as thresholds
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+# only the new buffers move when legalizing
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # every net whose pins were added, resized or moved is routed again
 set touched [dict create]

@@ -1,5 +1,7 @@
 TILE_SDC := flow/constraints/llr_tile.func.sdc
 TILE_STAGE_FLOW := flow/common.tcl flow/stage_report.tcl $(TILE_SDC)
+# the stage whose database, views and GDS are handed off
+TILE_FINAL := 8_eco
 TILE_VIEWS := $(TILE_BUILD)/llr_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/llr_tile_$(corner).lib)
 TILE_CLOCK_REPORT = $(call run,env $(TILE_ENV) DATABASE=$(1) SDC=$(TILE_SDC) REPORT=$@ $(2) \
   $(OPENROAD_RUN) flow/clock_report.tcl,$(TILE_BUILD),$(basename $(notdir $@)))
@@ -8,7 +10,7 @@ TILE_CLOCK_REPORT = $(call run,env $(TILE_ENV) DATABASE=$(1) SDC=$(TILE_SDC) REP
 
 tile-cts: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/reports/cts_clock.txt
 tile-route: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/reports/route_clock.txt $(TILE_BUILD)/reports/route.png
-tile-final: $(TILE_BUILD)/7_eco.gds $(TILE_BUILD)/reports/final_clock.txt $(TILE_BUILD)/reports/final_slots.txt
+tile-final: $(TILE_BUILD)/$(TILE_FINAL).gds $(TILE_BUILD)/reports/final_clock.txt $(TILE_BUILD)/reports/final_slots.txt
 tile-views: $(TILE_VIEWS)
 
 # clock tree
@@ -53,8 +55,9 @@ $(TILE_BUILD)/7_eco.odb: $(TILE_BUILD)/stamps/eco
 	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/7_eco.tcl,$(TILE_BUILD),7_eco)
 	$(call unmatched,$(TILE_BUILD)/logs/7_eco.log)
 
-# port buffers, slew and the setup misses that swaps leave, with sizing and an incremental route. Its
-# detailed route has not converged yet, so the final views and GDS still come from 7_eco.
+# the slew and setup misses that swaps leave, read on the extracted parasitics: each such net's far loads
+# get a buffer at their centroid, and only those nets are routed again; the views and the GDS are taken
+# from this stage
 .PHONY: tile-eco-route
 tile-eco-route: $(TILE_BUILD)/8_eco.odb
 
@@ -65,25 +68,25 @@ $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/stamps/eco_route
 	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/8_eco.tcl,$(TILE_BUILD),8_eco)
 	$(call unmatched,$(TILE_BUILD)/logs/8_eco.log)
 
-$(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/7_eco.odb FORCE
-	$(call stamp,$(TILE_BUILD)/7_eco.def flow/stream.py,$(TOOL_VERSIONS))
+$(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/$(TILE_FINAL).odb FORCE
+	$(call stamp,$(TILE_BUILD)/$(TILE_FINAL).def flow/stream.py,$(TOOL_VERSIONS))
 
-$(TILE_BUILD)/7_eco.gds: $(TILE_BUILD)/stamps/gds
-	$(call run,env DESIGN=llr_tile DEF=$(TILE_BUILD)/7_eco.def GDS=$@ klayout -zz -r flow/stream.py,$(TILE_BUILD),7_gds)
+$(TILE_BUILD)/$(TILE_FINAL).gds: $(TILE_BUILD)/stamps/gds
+	$(call run,env DESIGN=llr_tile DEF=$(TILE_BUILD)/$(TILE_FINAL).def GDS=$@ klayout -zz -r flow/stream.py,$(TILE_BUILD),gds)
 
-$(TILE_BUILD)/reports/final_clock.txt: $(TILE_BUILD)/7_eco.odb flow/clock_report.tcl
-	$(call TILE_CLOCK_REPORT,$<,SPEF=$(TILE_BUILD)/7_eco.spef)
+$(TILE_BUILD)/reports/final_clock.txt: $(TILE_BUILD)/$(TILE_FINAL).odb flow/clock_report.tcl
+	$(call TILE_CLOCK_REPORT,$<,SPEF=$(TILE_BUILD)/$(TILE_FINAL).spef)
 
-$(TILE_BUILD)/reports/final_slots.txt: $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/slots.tsv flow/check_slots.tcl
+$(TILE_BUILD)/reports/final_slots.txt: $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/slots.tsv flow/check_slots.tcl
 	$(call run,env DATABASE=$< SLOTS=$(TILE_BUILD)/slots.tsv REPORT=$@ $(OPENROAD_RUN) flow/check_slots.tcl,$(TILE_BUILD),final_slots)
 
 # hand-off views, one session each
 .PRECIOUS: $(TILE_BUILD)/stamps/views_%
-$(TILE_BUILD)/stamps/views_%: $(TILE_BUILD)/7_eco.odb FORCE
-	$(call stamp,$(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/7_eco.spef flow/llr_tile/views.tcl flow/common.tcl $(TILE_SDC),$* $(TOOL_VERSIONS))
+$(TILE_BUILD)/stamps/views_%: $(TILE_BUILD)/$(TILE_FINAL).odb FORCE
+	$(call stamp,$(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).spef flow/llr_tile/views.tcl flow/common.tcl $(TILE_SDC),$* $(TILE_FINAL) $(TOOL_VERSIONS))
 
 $(TILE_BUILD)/llr_tile.lef: $(TILE_BUILD)/stamps/views_lef
-	$(call run,env $(TILE_ENV) VIEW=lef $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_lef)
+	$(call run,env $(TILE_ENV) TILE_FINAL=$(TILE_FINAL) VIEW=lef $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_lef)
 
 $(TILE_BUILD)/llr_tile_%.lib: $(TILE_BUILD)/stamps/views_%
-	$(call run,env $(TILE_ENV) VIEW=$* $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_$*)
+	$(call run,env $(TILE_ENV) TILE_FINAL=$(TILE_FINAL) VIEW=$* $(OPENROAD_RUN) flow/llr_tile/views.tcl,$(TILE_BUILD),views_$*)

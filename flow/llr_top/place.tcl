@@ -42,11 +42,13 @@ estimate_parasitics -placement
 
 # repeaters of the eastern chain hops. Each hop runs about 110 um down one side strip between pins that are
 # all on M4, and the global router limits a net whose pins all lie on one layer to that layer and above,
-# which leaves it M5 and M7 in the strip: 640 wires against about 550 tracks. A repeater in the strip
-# beside each driving pin gives the long part of the wire a cell pin, so that it may also use M3, and
-# drives it in place of the tile's port. The repeaters are kept through timing repair.
-set hop_cell BUFx4f_ASAP7_75t_L
-set hop_offset [expr {$macro_halo + 1.0}]
+# which leaves it M5 and M7 in the strip: 640 wires against about 550 tracks. A repeater in the strip at
+# the middle of each wire halves the wire and gives each half a cell pin, so that the halves may also use
+# M3. The repeaters are kept through timing repair. (Repeaters beside the driving pins crowded the strip
+# there, and legalization failed on 40 cells.)
+set hop_cell BUFx2_ASAP7_75t_L
+set die_right [[$block getDieArea] xMax]
+set hop_offset [expr {([ord::dbu_to_microns $die_right] - [ord::dbu_to_microns [[[$block findInst u_tile_8] getBBox] xMax]]) / 2}]
 # tile t takes its chain from tile t + 1 for t = 8 to 10; a wire that the timing-driven placement has
 # already buffered has its cell pin
 set hop_count 0
@@ -74,7 +76,7 @@ for {set t 8} {$t < 11} {incr t} {
     } else {
       set x [expr {[ord::dbu_to_microns [$source xMax]] + $hop_offset}]
     }
-    set y [ord::dbu_to_microns [expr {([$out yMin] + [$out yMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$out yMin] + [$out yMax] + [$in yMin] + [$in yMax]) / 4}]]
     insert_buffer -buffer_cell $hop_cell -net [sta::find_net [$net getName]] -location [list $x $y] \
       -buffer_name hop_$hop_count -net_name hop_net_$hop_count
     incr hop_count

@@ -98,12 +98,12 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/final.tcl,$(TOP_BUILD),6_final)
 	$(call unmatched,$(TOP_BUILD)/logs/6_final.log)
 
-$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/7_eco.gds FORCE
-	$(call stamp,$(TOP_BUILD)/6_final.def $(TILE_BUILD)/7_eco.gds $(TOP_TILE_LEF) flow/stream.py,$(TOOL_VERSIONS))
+$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/$(TILE_FINAL).gds FORCE
+	$(call stamp,$(TOP_BUILD)/6_final.def $(TILE_BUILD)/$(TILE_FINAL).gds $(TOP_TILE_LEF) flow/stream.py,$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	$(call run,env DESIGN=llr_top DEF=$(TOP_BUILD)/6_final.def GDS=$@ BLOCK_LEFS=$(TOP_TILE_LEF) \
-	  BLOCK_GDS=$(TILE_BUILD)/7_eco.gds klayout -zz -r flow/stream.py,$(TOP_BUILD),6_gds)
+	  BLOCK_GDS=$(TILE_BUILD)/$(TILE_FINAL).gds klayout -zz -r flow/stream.py,$(TOP_BUILD),6_gds)
 
 # skew at the port registers and insertion delay, at each corner on the extracted parasitics
 $(TOP_BUILD)/reports/final_clock.txt: $(TOP_BUILD)/6_final.odb flow/clock_report.tcl
