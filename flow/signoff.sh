@@ -28,8 +28,8 @@ signoff_level() {
 }
 
 flat() {
-  env DESIGN=llr_top MODE=$1 CORNER=$2 NETLISTS="$top/6_final.v $tile/8_eco.v" SPEF=$top/6_final.spef \
-    BLOCKS="llr_tile 12 $tile/8_eco.spef" SDC=flow/constraints/llr_top.$1.sdc REPORT=$log/flat_$1_$2.txt \
+  env DESIGN=llr_top MODE=$1 CORNER=$2 NETLISTS="$top/6_final.v $tile/9_swap.v" SPEF=$top/6_final.spef \
+    BLOCKS="llr_tile 12 $tile/9_swap.spef" SDC=flow/constraints/llr_top.$1.sdc REPORT=$log/flat_$1_$2.txt \
     sta -no_init -no_splash -exit -threads 2 flow/flat_timing.tcl
 }
 
@@ -38,10 +38,10 @@ step signoff_tile signoff_level llr_tile
 step signoff_top signoff_level llr_top
 
 # own checks: scan shift through every chain, reset in four states, and the targets that the command does not judge
-step scan_shift env TILE_DB=$tile/8_eco.odb TOP_DB=$top/6_final.odb tests/scan_shift/run.sh
+step scan_shift env TILE_DB=$tile/9_swap.odb TOP_DB=$top/6_final.odb tests/scan_shift/run.sh
 step reset_sim tests/reset_sim/run.sh
-step vt_share env DATABASES="$tile/8_eco.odb $top/6_final.odb" openroad -no_init -no_splash -exit -threads 1 tests/targets/vt_share.tcl
-step utilization env FLOORPLAN=$tile/2_floorplan.odb FINAL=$tile/8_eco.odb openroad -no_init -no_splash -exit -threads 1 tests/targets/utilization.tcl
+step vt_share env DATABASES="$tile/9_swap.odb $top/6_final.odb" openroad -no_init -no_splash -exit -threads 1 tests/targets/vt_share.tcl
+step utilization env FLOORPLAN=$tile/2_floorplan.odb FINAL=$tile/9_swap.odb openroad -no_init -no_splash -exit -threads 1 tests/targets/utilization.tcl
 step bench_figures tclsh tests/targets/bench_figures.tcl build/signoff/llr_top
 step clock_targets tclsh tests/targets/clock_targets.tcl $tile/reports/final_clock.txt $top/reports/final_clock.txt
 

@@ -185,3 +185,31 @@ The first version put each repeater at the middle of its wire. Two placements we
 The side strips went from 9,392 and 20,187 units to 78 and 1. What is left is horizontal, 2,300 of the 3,602 units in the gcells at the western edge of the eastern tile column (x 875 to 900 um) next to the channels between tiles 8 and 9, 9 and 10, and 10 and 11, on M6 over the tiles' edge and on M2, M4 and M6 in the channels' western ends. These are the places where the hop wires, the repeaters in the west strip and the channels' repeaters meet; the nets in those gcells were not yet read.
 
 On the global route's parasitics (``top_place_e2``) the hop paths through a middle repeater came out at up to -477.6 ps: 565 ps through the repeater and 267 ps after it, for about 200 um of pin-to-pin length on average (a reading of ``top_place_13``: mean 198 um, 591 of 1,773 repeaters over 150 um), since legalization had moved the repeaters along the strip. Commit dcdf296 therefore put each repeater, a BUFx4f, beside the driving tile pin, where it would drive the long part of the wire. Its placement (``top_place_14``, ``make top-place`` stages run directly in a scratch folder, 4 threads) first stopped at a drive buffer that could not be inserted after a dont_touch repeater (``RSZ-3003``), and, with such drivers skipped, at the second legalization, which could not place 40 repair buffers (``DPL-0036``): 640 repeaters beside the pins of one tile edge crowd the strip there. The repeaters are back at the middle of each wire, as in ``top_place_13``, and the hop delay on global-route parasitics stays open; spreading the repeaters across the strip's width near the driving pins has not been tried.
+
+Repeaters in the wrong strip
+============================
+
+A reading of the nets in the overflowing gcells of ``top_route_global_11`` showed the cause of the horizontal overflow at the western edge of the eastern column: the hop from tile 10 to tile 9 had every repeater in the east strip. Tile 10 is mirrored, so its ``stat_out_*`` pins lie on its western edge, 0.12 um inside the tile's outline, and ``place.tcl`` judged the side of the driving pin against the outline's western edge, which sent all 640 repeaters to the other strip. Each of these wires crossed tile 9 or tile 10 twice on M6, the only horizontal layer over a tile, and its repeater sat about 200 um from either pin. The side is now judged against the tile's centre.
+
+With that fix alone, ``make top-place`` (``top_place_15``, 4 threads, tile views of ``8_eco``) ended at WNS -47.7 ps and TNS -66.7 ps under ideal clocks, 1,776 repeaters inserted and 144 hop wires already buffered. Its global route (``top_route_global_12``, ten rounds, 17 minutes):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1724095        615579           35.70%             2 /  0 / 32
+    M3             2188294        698656           31.93%             0 /  4 / 148
+    M4             1700526        653441           38.43%             3 /  0 / 28
+    M5             1622259        384411           23.70%             0 /  5 / 121
+    M6             2333453        320231           13.72%             2 /  1 / 25
+    M7             3750761        480710           12.82%             0 /  3 / 109
+    Total         13319388       3153028           23.67%             7 / 13 / 463
+
+    region                  M2      M3      M4      M5      M6      M7    total
+    south strip             15       0      10       0       6       0       31
+    hub                      3      25       2      25       2      18       75
+    west strip               0     114       0      53       0      36      203
+    east strip               0       0       0       0       0       0        0
+    over the tiles           3       9      11      43      11      55      132
+    channels, margins       11       0       5       0       5       0       21
+
+The overflow fell from 3,602 to 463 units, M6 from 2,014 to 25. On the global route's parasitics under ideal clocks the hop paths no longer appear among the failing stages; the samples' first trip (input registers to the distribution registers, -174.4 ps, 88 of 396 endpoints) and the trips from the hub to the tiles (-161.1 ps, 9 endpoints) do, through chains of BUFx3 and BUFx6f repeaters of about 110 ps a stage on the routed layers, where the placement's estimate had them at +0.3 ps.

@@ -7,8 +7,8 @@ tile_build = "build/llr_tile"
 
 [files]
 synth = "$tile_build/1_synth.v"
-odb = "$tile_build/8_eco.odb"
-gds = "$tile_build/8_eco.gds"
+odb = "$tile_build/9_swap.odb"
+gds = "$tile_build/9_swap.gds"
 
 [[mode]]
 name = "func"

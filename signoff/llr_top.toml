@@ -30,7 +30,7 @@ output_ns = [0.0, 0.450]
 [[macro]]
 name = "llr_tile"
 lef = "build/llr_tile/llr_tile.lef"
-gds = "build/llr_tile/8_eco.gds"
+gds = "build/llr_tile/9_swap.gds"
 lib = { SS = "build/llr_tile/llr_tile_SS.lib", TT = "build/llr_tile/llr_tile_TT.lib", FF = "build/llr_tile/llr_tile_FF.lib" }
 
 [[allow]]

@@ -1,7 +1,7 @@
 TILE_SDC := flow/constraints/llr_tile.func.sdc
 TILE_STAGE_FLOW := flow/common.tcl flow/stage_report.tcl $(TILE_SDC)
 # the stage whose database, views and GDS are handed off
-TILE_FINAL := 8_eco
+TILE_FINAL := 9_swap
 TILE_VIEWS := $(TILE_BUILD)/llr_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/llr_tile_$(corner).lib)
 TILE_CLOCK_REPORT = $(call run,env $(TILE_ENV) DATABASE=$(1) SDC=$(TILE_SDC) REPORT=$@ $(2) \
   $(OPENROAD_RUN) flow/clock_report.tcl,$(TILE_BUILD),$(basename $(notdir $@)))
@@ -56,8 +56,7 @@ $(TILE_BUILD)/7_eco.odb: $(TILE_BUILD)/stamps/eco
 	$(call unmatched,$(TILE_BUILD)/logs/7_eco.log)
 
 # the slew and setup misses that swaps leave, read on the extracted parasitics: each such net's far loads
-# get a buffer at their centroid, and only those nets are routed again; the views and the GDS are taken
-# from this stage
+# get a buffer at their centroid, and only those nets are routed again
 .PHONY: tile-eco-route
 tile-eco-route: $(TILE_BUILD)/8_eco.odb
 
@@ -67,6 +66,18 @@ $(TILE_BUILD)/stamps/eco_route: $(TILE_BUILD)/7_eco.odb FORCE
 $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/stamps/eco_route
 	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/8_eco.tcl,$(TILE_BUILD),8_eco)
 	$(call unmatched,$(TILE_BUILD)/logs/8_eco.log)
+
+# the last setup and hold misses, by threshold swaps on the routed database
+.PHONY: tile-swap
+tile-swap: $(TILE_BUILD)/9_swap.odb
+
+$(TILE_BUILD)/stamps/swap: $(TILE_BUILD)/8_eco.odb FORCE
+	$(call stamp,$(TILE_BUILD)/8_eco.odb $(TILE_BUILD)/8_eco.spef flow/llr_tile/9_swap.tcl flow/constraints/llr_tile.shift.sdc \
+	  flow/constraints/llr_tile.func_mode.sdc $(TILE_STAGE_FLOW),$(TOOL_VERSIONS))
+
+$(TILE_BUILD)/9_swap.odb: $(TILE_BUILD)/stamps/swap
+	$(call run,env $(TILE_ENV) $(OPENROAD_RUN) flow/llr_tile/9_swap.tcl,$(TILE_BUILD),9_swap)
+	$(call unmatched,$(TILE_BUILD)/logs/9_swap.log)
 
 $(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/$(TILE_FINAL).odb FORCE
 	$(call stamp,$(TILE_BUILD)/$(TILE_FINAL).def flow/stream.py,$(TOOL_VERSIONS))

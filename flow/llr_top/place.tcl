@@ -50,7 +50,8 @@ set hop_cell BUFx2_ASAP7_75t_L
 set die_right [[$block getDieArea] xMax]
 set hop_offset [expr {([ord::dbu_to_microns $die_right] - [ord::dbu_to_microns [[[$block findInst u_tile_8] getBBox] xMax]]) / 2}]
 # tile t takes its chain from tile t + 1 for t = 8 to 10; a wire that the timing-driven placement has
-# already buffered has its cell pin
+# already buffered has its cell pin. The strip is the one on the side of the driving pin, judged against
+# the tile's centre, since a pin on the western edge of a mirrored tile lies just inside its xMin.
 set hop_count 0
 set hop_buffered 0
 for {set t 8} {$t < 11} {incr t} {
@@ -71,7 +72,7 @@ for {set t 8} {$t < 11} {incr t} {
     set out [$driver getBBox]
     set in [$iterm getBBox]
     set source [[$driver getInst] getBBox]
-    if {([$out xMin] + [$out xMax]) / 2 <= [$source xMin]} {
+    if {[$out xMin] + [$out xMax] < [$source xMin] + [$source xMax]} {
       set x [expr {[ord::dbu_to_microns [$source xMin]] - $hop_offset}]
     } else {
       set x [expr {[ord::dbu_to_microns [$source xMax]] + $hop_offset}]

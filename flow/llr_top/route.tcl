@@ -19,9 +19,11 @@ set_routing_layers -signal [join $signal_layers(llr_top) -] -clock [join $clock_
 
 source [file join [file dirname [info script]] route_layers.tcl]
 
-# global route; overflow stops the stage before detailed routing
+# global route; overflow stops the stage before detailed routing. The trips across the L came out at
+# about 110 ps a repeater stage on M2 and M4 at the placement's global route, so the most critical tenth
+# of the nets is assigned to the upper layers first.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_iterations 30 -critical_nets_percentage 10 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # repair on global route parasitics, with the tile's margins for what extraction adds
 estimate_parasitics -global_routing
