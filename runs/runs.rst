@@ -567,3 +567,43 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0 (36 of 121 windows)
      - 6,649
      - tile_beats.rst
+   * - ``tile_swap_1``
+     - tile
+     - threshold swaps ``9_swap`` on ``8_eco``: 19 cells, wires unchanged
+     - +6.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 6,692
+     - tile_beats.rst
+   * - ``tile_signoff_9``
+     - tile
+     - ``signoff run --record`` on ``9_swap``: SIGNOFF PASS (26 pass)
+     - +10.5
+     - 0
+     - +6.2
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,649
+     - tile_beats.rst
+   * - ``top_place_15``
+     - top
+     - placement with the hop repeaters in the strip of the driving pin (tile views of ``8_eco``)
+     - -47.7
+     - -67
+     -
+     - 463
+     -
+     - 11,160
+     - top_congestion.rst
+   * - ``top_route_global_12``
+     - top
+     - global route of ``top_place_15``, ten rounds
+     - -174.4 (global-route parasitics)
+     - -12,051
+     -
+     - 463
+     -
+     -
+     - top_congestion.rst

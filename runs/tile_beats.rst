@@ -78,6 +78,32 @@ What the tile needs next
 - A scan-enable tree that is built for its load, for instance by the flow's repair with a fan-out limit on that net at placement, since the slew limit holds in every mode.
 - Short input nets for the table: the staging and copy flip-flops of each ``table_beat`` bit kept near the south pins, or each port net buffered at the pin, with a slew margin at the global-route repair.
 - The two-cycle relation of the table bus could also be stated at the tile (the tile writes each copy and staged beat two or more edges after the beat reaches the bus, as at the top), which would give these paths two cycles, with that proof.
-- The last two misses (setup -1.7 ps on the LLR factor product, hold -0.5 ps at SS on one table input) need one more ECO round, or margin from the changes above.
+- The last two misses (setup -1.7 ps on the LLR factor product, hold -0.5 ps at SS on one table input) need one more ECO round, or margin from the changes above. (Closed by threshold swaps, below.)
 
 The first three change the tile's placement, so they need a new build of the tile from placement (about 2 h 20 min at 8 threads); the targeted ECO then has less to mend.
+
+Threshold swaps
+===============
+
+``flow/llr_tile/9_swap.tcl`` is now the tile's final stage (``TILE_FINAL`` = ``9_swap``). It reads ``8_eco`` with its extracted parasitics in the functional mode of sign-off, and changes only the threshold flavour of cells, which in this kit keeps each cell's footprint and pins, so the wires and the parasitics of ``8_eco`` stand. Cells on the paths within 6 ps of a setup miss at SS go to SLVT, the launching flip-flops included, wherever the cell's fan-out keeps 20 ps of hold; buffers on paths within 4 ps of a hold miss at either corner go one flavour slower wherever setup through them keeps 40 ps. Run ``tile_swap_1`` (``make tile-swap``):
+
+::
+
+    setup round 1: 3 swaps, worst setup -1.61 ps
+    setup round 2: 5 swaps, worst setup 4.01 ps
+    setup round 3: 9 swaps, worst setup 6.72 ps
+    func slow  setup     6.72 ps  hold    13.71 ps
+    func fast  setup    95.95 ps  hold     6.17 ps
+
+The first round showed why one swap was not enough: after the launching flop of the worst path was swapped, the next flop of the same difference word, through LVT and RVT gates of the same product bit, missed by the same amount. 17 cells went to SLVT (six flip-flops of ``u_llr.difference_factor_q`` and ``u_distance.square_select_q[2]``, eleven gates and buffers), and the two buffers of ``table_beat[58]`` went from SLVT to LVT. The SLVT share is 28.1%.
+
+``signoff run signoff/llr_tile.toml --record`` on ``9_swap`` (run ``tile_signoff_9``): **SIGNOFF PASS**, 26 checks passed, 8 not applicable:
+
+::
+
+    figures: setup_slack_ns=0.010484 hold_slack_ns=0.00615 power_mw=23.451 cell_area_um2=6648.9 wire_length_um=3.0624e+05
+    SIGNOFF PASS llr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The drc check ran on 36 of the die's 121 windows, as the command draws them. The mutants' survivors are the two of ``square_hit_q`` described in ``runs/mutants.rst``. The pending row ``llr_tile:slack`` was removed before the run.
+
+The top was placed with the views of ``8_eco`` (``top_place_15``) and taken through its clock tree with those of ``9_swap``, which differ only in the delays through the 19 swapped cells.

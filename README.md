@@ -2,18 +2,18 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off**. The tile was signed off (SIGNOFF PASS, run `tile_signoff_3`) before the table was sent in beats. The tile built with the beats is routed to GDS with its hand-off views; after a targeted ECO its `signoff run` gives SIGNOFF OPEN: 25 checks pass, and slack, where setup at SS misses by 1.7 ps on one endpoint and hold at SS by 0.5 ps on one, stands in `signoff/pending` (runs `tile_eco_route_3`, `tile_signoff_8`). The top places within the timing goal with the tile's views; the beats and the chain-hop repeaters took its global-route overflow from 31,203 to 3,602 units, which is still not zero, so the top has no route or GDS yet, and `signoff run` has not been run in full at the top.
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_9`, setup +10.5 ps and hold +6.2 ps). The top places within the timing goal with the tile's views; the beats and the chain-hop repeaters took its global-route overflow from 31,203 to 3,602 units, which is still not zero, so the top has no route or GDS yet, and `signoff run` has not been run in full at the top.
 
 ![routed tile](runs/tile_route_4.png)
 
-The routed tile with the table in beats (run `tile_route_4`, before the ECO; not signed off): the scripted symbol-pipeline registers in their columns and the statistics chain registers along the east edge are drawn in red.
+The routed tile with the table in beats (run `tile_route_4`, before the ECO, which added 12 buffers and changed the flavour of 19 cells): the scripted symbol-pipeline registers in their columns and the statistics chain registers along the east edge are drawn in red.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile with beats, routed and extracted: -1.7 ps at sign-off on 1 endpoint after the ECO (-51.2 ps before it, `tile_signoff_6`; +0.7 ps before the beats, `tile_signoff_3`); top placed with the tile's views: WNS -28.6 ps (ideal clocks); after the clock trunk on the earlier placement -133.6 ps | `tile_signoff_8` (tile built at 75338d3, ECO of this commit), `top_place_13`, `top_cts_4` (1fa7177) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: -0.5 ps at SS on 1 endpoint after the ECO (+5.3 ps before it); top after the clock trunk: -5.3 ps at FF | `tile_signoff_8`, `tile_signoff_6`, `top_cts_4` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +10.5 ps at sign-off after the ECO and threshold swaps (-51.2 ps before them, `tile_signoff_6`); top placed with the tile's views: WNS -28.6 ps (ideal clocks); after the clock trunk on the earlier placement -133.6 ps | `tile_signoff_9` (tile built at 75338d3, ECO at 824a599, swaps at 754a28a), `top_place_13`, `top_cts_4` (1fa7177) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +6.2 ps at sign-off; top after the clock trunk: -5.3 ps at FF | `tile_signoff_9`, `top_cts_4` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
@@ -21,23 +21,23 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO; not
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_4` |
 | channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_13` |
 | strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_13` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_8`; 0.274% and 0.264% in `tile_signoff_3`); top not run | `tile_signoff_8` |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_9`; 0.274% and 0.264% in `tile_signoff_3`); top not run | `tile_signoff_9` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 25.5 ps SS, 25.0 ps TT, 25.9 ps FF; insertion 222.9 ps at SS (mean); top not routed | `tile_eco_route_3` (`flow/clock_report.tcl`) |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_4` |
 | top global-route overflow | none before detailed routing | 3,602 units (31,203 before the beats and the hop repeaters) | `top_route_global_11`, `top_route_global_8` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 55,706 | synthesis, 75338d3 |
-| tile power at TT | | 23.45 mW on the bench's workload | `tile_signoff_8` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF OPEN, 25 checks pass, slack pending (-1.7 ps setup, -0.5 ps hold); top: not run | `tile_signoff_8` |
+| tile power at TT | | 23.45 mW on the bench's workload | `tile_signoff_9` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks pass; top: not run | `tile_signoff_9` |
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. Two have been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`); and the table is sent to the tiles in three beats of 160 bits (commit 75338d3), because the top's global route overflowed beside the tiles' south pins, where the 481-wire table bus ran (`runs/top_congestion.rst`). The beats keep both table copies at their edges, so the function at the ports is unchanged and the bench's cases were not regenerated.
 
-Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, and its threshold-swap ECO; the tile's full sign-off before the beats (SIGNOFF PASS, `tile_signoff_3`); the top's placement with the tile's views within 5% of the period under ideal clocks; the side strips' global-route overflow (79 units left of 29,579, `runs/top_congestion.rst`); the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
+Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, its targeted ECO and its threshold swaps; the tile's full sign-off (SIGNOFF PASS, `tile_signoff_9`, and `tile_signoff_3` before the beats); the top's placement with the tile's views within 5% of the period under ideal clocks; the side strips' global-route overflow (79 units left of 29,579, `runs/top_congestion.rst`); the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on placed databases.
 
 Open, each with its figure in `signoff/pending`:
 
-- the tile with the beats (`runs/tile_beats.rst`): setup at SS -1.7 ps on the LLR factor product and hold at SS -0.5 ps on one table input, after a targeted ECO that split 13 long nets (the scan-enable tree's long branch, the table input nets and one net over the slew limit) and took the tile from -51.2 ps and 23 slew misses to these figures. The tile's own build still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree, which the ECO mends after routing;
+- the tile's own build, which still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree; the ECO after routing mends both (`runs/tile_beats.rst`);
 - the top's global-route overflow (3,602 units on `top_place_13`, `top_route_global_11`), now mostly horizontal at the western edge of the eastern tile column beside the channels; repeaters beside the driving pins, which would shorten the hops' delay, crowded the strip and stopped legalization (`top_place_14`), so the repeaters stay at the wires' middles. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
 - the top's timing on global-route parasitics, where the hop repeaters at the wires' middles cost up to 477.6 ps (`top_route_global_10`), and the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -133.6 ps and hold -5.3 ps after the tree (`top_cts_4`, `runs/top_clock.rst`);
 - the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_3`, and on the placed top `top_place_11`: 16 chains of 3,052 to 3,053 flip-flops, 6,107 random bits through each);
@@ -48,7 +48,7 @@ Open, each with its figure in `signoff/pending`:
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit dcdf296, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 28 minutes on a machine busy with other flow runs (about 17 minutes on an idle machine at e2f982b).
 
-`make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make top-place`, `make top-cts`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
+`make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make tile-swap`, `make top-place`, `make top-cts`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the sign-off command, which judges the design and is the only measure of sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
