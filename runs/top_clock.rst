@@ -134,3 +134,19 @@ The first pad of each tap is now a BUFx6f beside its branch buffer, which drives
     hold at FF   wns     -5.3 ps  tns      -60.6 ps
 
 Hold went from -108.0 ps to -5.3 ps and setup TNS halved, while the worst setup path, a divider inside the hub, moved from -146.4 to -133.6 ps. The latest tap still arrives at about 867 ps before any padding, so the clock that two ends of a trip do not share is as long as before. The trips after the tree: samples' first trip -74.0 ps, LLR collection to gather -66.8 ps, tiles to the hub -82.6 ps, hub to the tiles -77.1 ps. This run also has the signed-off tile, so the two changes are not separated.
+
+With the hop fix and the signed-off tile
+========================================
+
+``flow/llr_top/cts.tcl`` was run on the placement ``top_place_15`` (hop repeaters in the strip of the driving pin, ``runs/top_congestion.rst``) with the views of the signed-off tile (``9_swap``), at 4 threads, as run ``top_cts_5`` (about 40 minutes):
+
+::
+
+    clock trunk: 14 spine buffers, 37 register taps, 12 tile taps
+    clock taps, round 0: mean leaf arrival 139.8 to 822.5 ps, 18.0 ps a pad stage
+    clock taps, round 3: mean leaf arrival 823.0 to 842.9 ps, 19.6 ps a pad stage
+
+    setup at SS  wns   -101.0 ps  tns   -31957.7 ps
+    hold at FF   wns   -110.8 ps  tns   -40539.5 ps
+
+Setup repair took the worst path from -144.6 to -81.3 ps, and the hold repair then cost some of it back. The failing stages are the samples' first trip (-71.5 ps, 96 endpoints), LLR collection to gather (-86.4 ps, 45), the tiles to the hub (-69.2 ps, 82) and the hub to the tiles (-67.1 ps, 8). The hold misses left after repair (-110.8 ps) are scan inputs of the APB registers, where the locked hold uncertainty of ``pclk`` is 200 ps; the repair inserted 263 delay cells and stopped at its margin (``RSZ-0064``). A reading of every register clock pin at SS on the estimate put the core clock's flip-flops at 738 to 888 ps, median 837 ps, so the clock's spread at the flip-flops is about 90 ps while its insertion is about 840 ps, most of which the two ends of a trip across the L do not share.

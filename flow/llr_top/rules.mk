@@ -75,7 +75,7 @@ TOP_STAGE_FLOW := $(TOP_FLOW) flow/stage_report.tcl flow/llr_top/timing_report.t
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/final_clock.txt
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/final_clock.txt $(TOP_BUILD)/reports/llr_top_final.png
 
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/3_place.odb flow/llr_top/cts.tcl $(TOP_TILE_LIBS) $(TOP_STAGE_FLOW),$(TOOL_VERSIONS))
@@ -104,6 +104,9 @@ $(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/$(TILE_FINAL).gd
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	$(call run,env DESIGN=llr_top DEF=$(TOP_BUILD)/6_final.def GDS=$@ BLOCK_LEFS=$(TOP_TILE_LEF) \
 	  BLOCK_GDS=$(TILE_BUILD)/$(TILE_FINAL).gds klayout -zz -r flow/stream.py,$(TOP_BUILD),6_gds)
+
+$(TOP_BUILD)/reports/llr_top_final.png: $(TOP_BUILD)/6_final.odb flow/llr_top/image.tcl
+	$(call run,env $(TOP_ENV) IMAGE_STAGE=final $(TOP_OPENROAD) flow/llr_top/image.tcl,$(TOP_BUILD),final_image)
 
 # skew at the port registers and insertion delay, at each corner on the extracted parasitics
 $(TOP_BUILD)/reports/final_clock.txt: $(TOP_BUILD)/6_final.odb flow/clock_report.tcl

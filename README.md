@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_9`, setup +10.5 ps and hold +6.2 ps). The top places within the timing goal with the tile's views; the beats and the chain-hop repeaters took its global-route overflow from 31,203 to 3,602 units, which is still not zero, so the top has no route or GDS yet, and `signoff run` has not been run in full at the top.
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_9`, setup +10.5 ps and hold +6.2 ps). The top is placed and has its clock tree; the table in beats, the chain-hop repeaters and a fix of the repeaters' strip took its global-route overflow from 31,203 to 463 units, which is still not zero, so the top has no detailed route or GDS yet, and `signoff run` has not been run in full at the top.
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -12,19 +12,19 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +10.5 ps at sign-off after the ECO and threshold swaps (-51.2 ps before them, `tile_signoff_6`); top placed with the tile's views: WNS -28.6 ps (ideal clocks); after the clock trunk on the earlier placement -133.6 ps | `tile_signoff_9` (tile built at 75338d3, ECO at 824a599, swaps at 754a28a), `top_place_13`, `top_cts_4` (1fa7177) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +6.2 ps at sign-off; top after the clock trunk: -5.3 ps at FF | `tile_signoff_9`, `top_cts_4` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +10.5 ps at sign-off after the ECO and threshold swaps (-51.2 ps before them, `tile_signoff_6`); top placed with the tile's views: WNS -47.7 ps (ideal clocks); after the clock trunk -101.0 ps (flow report, estimated parasitics) | `tile_signoff_9` (tile built at 75338d3, ECO at 824a599, swaps at 754a28a), `top_place_15`, `top_cts_5` (754a28a) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +6.2 ps at sign-off; top after the clock trunk: -110.8 ps at FF on the APB registers' scan inputs, where the hold uncertainty of `pclk` is 200 ps | `tile_signoff_9`, `top_cts_5` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 27.3% of 53,655 cells (routed, flow report); top 17.7% of 89,809 cells after the clock tree (flow report) | `tile_route_4`, `top_cts_4` |
+| SLVT share | at most 32% at each level | tile 27.3% of 53,655 cells (routed, flow report); top 17.7% of 84,892 cells after the clock tree (flow report) | `tile_route_4`, `top_cts_5` |
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_4` |
-| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_13` |
-| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_13` |
+| channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_15` |
+| strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_15` |
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_9`; 0.274% and 0.264% in `tile_signoff_3`); top not run | `tile_signoff_9` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 25.5 ps SS, 25.0 ps TT, 25.9 ps FF; insertion 222.9 ps at SS (mean); top not routed | `tile_eco_route_3` (`flow/clock_report.tcl`) |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top not routed | `tile_route_4` |
-| top global-route overflow | none before detailed routing | 3,602 units (31,203 before the beats and the hop repeaters) | `top_route_global_11`, `top_route_global_8` |
+| top global-route overflow | none before detailed routing | 463 units after placement (3,602 with the hop repeaters in the wrong strip, 31,203 before the beats and the hop repeaters) | `top_route_global_12`, `top_route_global_11`, `top_route_global_8` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 55,706 | synthesis, 75338d3 |
 | tile power at TT | | 23.45 mW on the bench's workload | `tile_signoff_9` |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks pass; top: not run | `tile_signoff_9` |
@@ -38,8 +38,8 @@ Closed: the specification and interface description; the bit-exact, cycle-exact 
 Open, each with its figure in `signoff/pending`:
 
 - the tile's own build, which still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree; the ECO after routing mends both (`runs/tile_beats.rst`);
-- the top's global-route overflow (3,602 units on `top_place_13`, `top_route_global_11`), now mostly horizontal at the western edge of the eastern tile column beside the channels; repeaters beside the driving pins, which would shorten the hops' delay, crowded the strip and stopped legalization (`top_place_14`), so the repeaters stay at the wires' middles. With the overflow go the top's routing, GDS, full sign-off, IR drop and flat timing;
-- the top's timing on global-route parasitics, where the hop repeaters at the wires' middles cost up to 477.6 ps (`top_route_global_10`), and the top's clock: the trunk brings the taps' mean leaf arrivals within 20 ps, but the pads that do so leave about 700 ps of clock that the two ends of a trip do not share, and setup is -133.6 ps and hold -5.3 ps after the tree (`top_cts_4`, `runs/top_clock.rst`);
+- the top's global-route overflow (463 units on `top_place_15`, `top_route_global_12`, spread over the west strip, the tiles and the hub); with it go the top's detailed routing, GDS, full sign-off, IR drop and flat timing;
+- the top's timing: on the placement's global-route parasitics the samples' first trip and the trips from the hub to the tiles miss by up to 174.4 ps (`top_route_global_12`), and after the clock trunk setup is -101.0 ps and hold -110.8 ps (`top_cts_5`). The trunk brings the taps' mean leaf arrivals within 20 ps, but its insertion of about 840 ps at SS is mostly clock that the two ends of a trip across the L do not share, on which the 5% derates act (`runs/top_clock.rst`);
 - the scan shift simulation on the top's final database (it passed on the tile's final one, `tile_route_3`, and on the placed top `top_place_11`: 16 chains of 3,052 to 3,053 flip-flops, 6,107 random bits through each);
 - the sizes: the tile and the top are both well above their estimates;
 - four mutants whose effect cannot reach a port (`runs/mutants.rst`).
