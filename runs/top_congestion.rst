@@ -213,3 +213,21 @@ With that fix alone, ``make top-place`` (``top_place_15``, 4 threads, tile views
     channels, margins       11       0       5       0       5       0       21
 
 The overflow fell from 3,602 to 463 units, M6 from 2,014 to 25. On the global route's parasitics under ideal clocks the hop paths no longer appear among the failing stages; the samples' first trip (input registers to the distribution registers, -174.4 ps, 88 of 396 endpoints) and the trips from the hub to the tiles (-161.1 ps, 9 endpoints) do, through chains of BUFx3 and BUFx6f repeaters of about 110 ps a stage on the routed layers, where the placement's estimate had them at +0.3 ps.
+
+Global route after the clock tree
+=================================
+
+``flow/llr_top/route.tcl`` on the clock-tree database ``top_cts_5`` (run ``top_route_1``, 4 threads) took the critical tenth of the nets to the upper layers first and ran thirty rounds. Pin access took about 20 minutes, and the thirty rounds about 1 h 55 min, the last ones at several minutes each. It ended with 27 units of overflow, none more than one track over any gcell edge:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1724099        648959           37.64%             1 /  0 /  4
+    M3             2188294        732218           33.46%             0 /  0 /  0
+    M4             1700526        691468           40.66%             1 /  0 / 13
+    M5             1622259        404612           24.94%             0 /  1 /  1
+    M6             2333453        341746           14.65%             1 /  0 /  9
+    M7             3750761        528895           14.10%             0 /  0 /  0
+    Total         13319392       3347898           25.14%             3 /  1 / 27
+
+The stage then stopped, as it was written to, on the router's congestion error (``GRT-0116``), without a database. The 27 units lie beside the LLR collection registers of tile 6 in the south strip, the table bus and the statistics chain's ends in the hub. The stage now takes ten rounds, saves the route whatever its overflow, and goes on to the detailed router with up to 1,000 units, which it leaves to that router to mend. A copy of the earlier stage with the router's congestion allowed (``top_route_b``, fifteen rounds) disabled the non-default rule of two clock nets in turn and began a new set of rounds after each, and was still routing globally after 80 minutes.

@@ -19,11 +19,29 @@ set_routing_layers -signal [join $signal_layers(llr_top) -] -clock [join $clock_
 
 source [file join [file dirname [info script]] route_layers.tcl]
 
-# global route; overflow stops the stage before detailed routing. The trips across the L came out at
-# about 110 ps a repeater stage on M2 and M4 at the placement's global route, so the most critical tenth
-# of the nets is assigned to the upper layers first.
+# global route. The trips across the L came out at about 110 ps a repeater stage on M2 and M4 at the
+# placement's global route, so the most critical tenth of the nets is assigned to the upper layers first.
+# Thirty rounds left 27 units of overflow, none more than one track over, and took about two hours, most
+# of them in the last rounds, so the stage takes ten rounds and leaves up to 1,000 units to the detailed
+# router; more than that stops the stage.
 pin_access
-global_route -congestion_iterations 30 -critical_nets_percentage 10 -congestion_report_file $reports/route_congestion.rpt -verbose
+set global_log $reports/route_global.log
+tee -file $global_log {global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
+  -congestion_report_file $reports/route_congestion.rpt -verbose}
+set file [open $global_log r]
+set text [read $file]
+close $file
+set overflow ""
+foreach {match value} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text] {
+  set overflow $value
+}
+if {$overflow eq ""} {
+  error "global route: no congestion report in $global_log"
+}
+puts "global route: $overflow units of overflow"
+if {$overflow > 1000} {
+  error "global route: $overflow units of overflow, more than the detailed router is left"
+}
 
 # repair on global route parasitics, with the tile's margins for what extraction adds
 estimate_parasitics -global_routing
@@ -34,7 +52,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 global_route -start_incremental
 puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 stage_report global_route
