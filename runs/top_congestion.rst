@@ -230,4 +230,4 @@ Global route after the clock tree
     M7             3750761        528895           14.10%             0 /  0 /  0
     Total         13319392       3347898           25.14%             3 /  1 / 27
 
-The stage then stopped, as it was written to, on the router's congestion error (``GRT-0116``), without a database. The 27 units lie beside the LLR collection registers of tile 6 in the south strip, the table bus and the statistics chain's ends in the hub. The stage now takes ten rounds, saves the route whatever its overflow, and goes on to the detailed router with up to 1,000 units, which it leaves to that router to mend. A copy of the earlier stage with the router's congestion allowed (``top_route_b``, fifteen rounds) disabled the non-default rule of two clock nets in turn and began a new set of rounds after each, and was still routing globally after 80 minutes.
+The stage then stopped, as it was written to, on the router's congestion error (``GRT-0116``), without a database. The nets named in those gcells are mostly tile 6's LLR collection nets, table bus nets and the statistics chain's ends in the hub; their positions were not read. The stage now takes ten rounds, saves the route whatever its overflow, and goes on to the detailed router with up to 1,000 units, which it leaves to that router to mend. A copy of the earlier stage with the router's congestion allowed (``top_route_b``, fifteen rounds) disabled the non-default rule of two clock nets in turn and began a new set of rounds after each, and was still routing globally after 80 minutes.
