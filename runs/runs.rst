@@ -607,3 +607,43 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_congestion.rst
+   * - ``top_cts_5``
+     - top
+     - clock trunk and repair on ``top_place_15`` (tile views of ``9_swap``, ``flow/llr_top/cts.tcl`` run directly)
+     - -101.0
+     - -31,958
+     - -110.8 (FF)
+     -
+     -
+     -
+     - top_clock.rst
+   * - ``top_route_1``
+     - top
+     - ``flow/llr_top/route.tcl`` on ``top_cts_5``, thirty global-route rounds: stopped on the router's congestion error, no database
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - top_congestion.rst
+   * - ``tile_route_5``
+     - tile
+     - ``make tile-final tile-views`` at 8 threads on a new build machine, from synthesis to ``9_swap``: 17 threshold swaps
+     - +6.1
+     - 0
+     - +4.5 (SS)
+     - 0
+     - 0
+     - 6,692
+     - tile_beats.rst
+   * - ``tile_signoff_10``
+     - tile
+     - ``signoff run --record`` on ``tile_route_5``: SIGNOFF PASS (26 pass)
+     - +9.6
+     - 0
+     - +0.4
+     - 0
+     - 0 (36 of 121 windows)
+     - 6,649
+     - tile_beats.rst

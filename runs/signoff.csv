@@ -6,10 +6,10 @@ llr_tile,core_area_um2,10001.2
 llr_tile,die_area_um2,10437.9
 llr_tile,excepted_endpoints,0
 llr_tile,exceptions,4
-llr_tile,hold_slack_ns,0.00615
+llr_tile,hold_slack_ns,0.000369
 llr_tile,period_ns,0.9033
-llr_tile,power_mw,23.4509
-llr_tile,setup_slack_ns,0.010484
+llr_tile,power_mw,23.4432
+llr_tile,setup_slack_ns,0.009551
 llr_tile,synth_cells,44995
 llr_tile,timed_endpoints,15278
-llr_tile,wire_length_um,306243
+llr_tile,wire_length_um,306236

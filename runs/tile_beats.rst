@@ -107,3 +107,10 @@ The first round showed why one swap was not enough: after the launching flop of 
 The drc check ran on 36 of the die's 121 windows, as the command draws them. The mutants' survivors are the two of ``square_hit_q`` described in ``runs/mutants.rst``. The pending row ``llr_tile:slack`` was removed before the run.
 
 The top was placed with the views of ``8_eco`` (``top_place_15``) and taken through its clock tree with those of ``9_swap``, which differ only in the delays through the 19 swapped cells.
+
+Rebuilt on a new build machine
+==============================
+
+The build folder did not survive a change of build machine, so the tile was built again from the committed files with ``make tile-final tile-views`` at 8 threads (run ``tile_route_5``, commit 1a2d2cb, about 2 h 50 min from synthesis to the views). Placement gave the same database as the build before it, byte for byte (compared with ``cmp``), but the threshold-swap stage made 17 swaps where ``tile_swap_1`` made 19, so the routed stages before it were not identical either; the wire length differs by 7 um in 306,236. The swap stage's own figures: setup +6.1 ps at SS and hold +4.5 ps at SS and +6.1 ps at FF in the functional mode, 53,667 cells, 28.0% SLVT, 66.9% utilization.
+
+``signoff run signoff/llr_tile.toml --record -j 8`` on it (``tile_signoff_10``, 23 minutes) gave SIGNOFF PASS with 26 checks passed: setup +9.6 ps, hold +0.4 ps, power 23.44 mW at TT on the bench's workload, the drc deck on 36 of 121 windows with no judged violation. The hold margin is 6 ps smaller than in ``tile_signoff_9``. Flat timing of a block inside its top has been seen 4 to 6 ps worse on hold than the block alone, so this margin may not hold in the flat run at the top.

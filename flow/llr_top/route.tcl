@@ -24,6 +24,18 @@ source [file join [file dirname [info script]] route_layers.tcl]
 # Thirty rounds left 27 units of overflow, none more than one track over, and took about two hours, most
 # of them in the last rounds, so the stage takes ten rounds and leaves up to 1,000 units to the detailed
 # router; more than that stops the stage.
+# The tree builder gives the root net of each tree a non-default rule (double spacing). With congestion
+# allowed, the global router takes such a rule off one net at a time (GRT-0273) and starts its rounds
+# again after each, which kept it in global routing for over 80 minutes (top_route_b, top_route_2). The
+# rules are taken off every net first, so the clock routes at the signal rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets nets"
 pin_access
 set global_log $reports/route_global.log
 tee -file $global_log {global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
