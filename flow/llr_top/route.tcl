@@ -38,8 +38,8 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rules taken off $ndr_nets nets"
 pin_access
 set global_log $reports/route_global.log
-tee -file $global_log {global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
-  -congestion_report_file $reports/route_congestion.rpt -verbose}
+tee -file $global_log [list global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
+  -congestion_report_file $reports/route_congestion.rpt -verbose]
 set file [open $global_log r]
 set text [read $file]
 close $file
@@ -82,7 +82,7 @@ if {$antenna_layers} {
 }
 
 # detailed route; the result depends on the thread count, which is pinned for that reason
-set_thread_count 8
+set_thread_count 12
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_report route_drc.txt "router violations $violations"
