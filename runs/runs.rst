@@ -647,3 +647,73 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0 (36 of 121 windows)
      - 6,649
      - tile_beats.rst
+   * - ``top_place_16``
+     - top
+     - placement with the tile's early views (``4_cts``), stage scripts run directly
+     - -50.3
+     - -112
+     - -181.3 (FF, before hold repair)
+     - 387
+     -
+     - 11,168
+     - top_route.rst
+   * - ``top_route_global_13``
+     - top
+     - global route of ``top_place_16``, ten rounds
+     - -194.6 (global-route parasitics)
+     - -14,143
+     -
+     - 387
+     -
+     -
+     - top_route.rst
+   * - ``top_cts_6``
+     - top
+     - clock trunk and repair on ``top_place_16``
+     - -89.8
+     - -28,436
+     - -107.8 (FF)
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_place_17``
+     - top
+     - trial: eastern distribution registers halfway along the sample trip (adopted), with its global route
+     - -19.3 (placement), -115.3 (global route)
+     - -40, -7,166
+     -
+     - 604
+     -
+     -
+     - top_route.rst
+   * - ``top_cts_7``
+     - top
+     - trial: pads shared at the spine points, on ``top_place_16`` (not adopted)
+     - -97.5
+     - -33,675
+     - -108.2 (FF)
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_route_2``
+     - top
+     - route stage on ``top_cts_6``: the global router took the clock trees' non-default rules off one net at a time and began its rounds again after each; stopped by hand
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_route_3``
+     - top
+     - route stage with the rules taken off: global route done, then stopped on its report path (``ODB-0269``), no database
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst

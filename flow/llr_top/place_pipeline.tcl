@@ -228,13 +228,24 @@ foreach {stage pins} {feed sample_* collection llr_*} {
   }
 }
 
-# distribution registers halfway along the south strip for the southern leg. A trip up the eastern leg has
-# its middle register in the hub, straight below its feed registers, so that the repeater planner buffers
-# the wire north over the tiles and the repeaters go into the channels between them.
+# distribution registers halfway along each sample trip. For the southern leg that is halfway along the
+# south strip. For the eastern leg the trip runs east along the strip and then north to the feed registers,
+# and the register stands in the south strip at half the trip's Manhattan length from the input registers,
+# or in the hub straight below its feed registers where the northern part is the longer one. With the
+# registers in the hub for every eastern tile, the first trip ran about 900 um and missed by 194.6 ps on the
+# global route's parasitics while the second had 280.9 ps to spare (top_route_global_13); halfway, both had
+# about 62 ps (top_place_17).
 for {set tile 0} {$tile < 12} {incr tile} {
   lassign [dict get $block_center "feed $tile"] x y
   if {$tile < 8} {
     set x [expr {([lindex $input_center 0] + $x) / 2}]
+  } else {
+    set east [expr {abs($x - [lindex $input_center 0])}]
+    set north [expr {abs($y - $strip_middle)}]
+    set half [expr {($east + $north) / 2}]
+    if {$half < $east} {
+      set x [expr {[lindex $input_center 0] + $half}]
+    }
   }
   place_block [stage_flops "distribution $tile"] $x $strip_middle 2 "distribution $tile"
 }

@@ -1,0 +1,54 @@
+====================================
+Top on the rebuilt tile, first route
+====================================
+
+The build folder did not survive a change of build machine, so both levels were built again from the committed files. The tile was rebuilt with ``make tile-final tile-views`` (``tile_route_5``, ``tile_beats.rst``). To start the top before the tile was routed, the tile's abstract and its timing views of each corner (one session each, from an SDC without ``set_driving_cell``) were written from the tile's clock-tree database ``4_cts`` with placement estimates, by a scratch copy of ``flow/llr_tile/views.tcl`` that is not committed. Their clock-tree arcs at SS were 142.6 ps (minimum) and 178.0 ps (maximum), against 144.0 and 182.3 ps in the views of the routed tile that came later. The top's stage scripts were run directly in ``build/llr_top`` with those views (``make`` would rebuild the top from its floorplan once the tile's views change, since its stamps hold them), at 4 threads for floorplan, placement and the clock tree.
+
+The early abstract blocks M1 to M5 up to 100.454 um of the tile's height, the routed tile's up to 101.345 um, since the routed tile has wires in the top micrometre. Before routing, the routed tile's blockage boxes were added to the tile's master in the clock-tree database (a scratch script), so that the top's router keeps out of that band; the route stage and the stages after it read the routed tile's views.
+
+Placement
+=========
+
+``flow/llr_top/floorplan.tcl`` and ``place.tcl`` at commit 1a2d2cb (run ``top_place_16``). The floorplan wrote the same supply sources as ``signoff/llr_top.power.toml``. Placement inserted 1,755 chain-hop repeaters, with 165 hop wires already buffered, and ended at:
+
+::
+
+    setup at SS: WNS -50.3 ps, TNS -111.5 ps      (ideal clocks, the tiles' insertion off their pins)
+    hold at FF: worst -181.3 ps, TNS -203,978 ps  (before any hold repair)
+    cell area 11,168 um2 in 49,988 um2 of the top's own rows: utilization 22.3%
+
+The worst setup path is one LLR collection-to-gather endpoint. Its global route (``flow/llr_top/congestion.tcl``, run ``top_route_global_13``, 3 threads) left 387 units of overflow: 165 in the west strip, 124 over the tiles, 72 in the hub and 26 in the south strip. On the global route's parasitics under ideal clocks setup was -194.6 ps (TNS -14,143 ps), on the samples' first trip (input to distribution registers, 104 of 396 endpoints) and on the trips from the hub to the tiles (-167.3 ps, 10 endpoints), while the samples' second trip (distribution to feed registers) had +280.9 ps.
+
+Clock tree
+==========
+
+``flow/llr_top/cts.tcl`` at commit 1a2d2cb (run ``top_cts_6``, 4 threads, 55 minutes): 14 spine buffers, 37 register taps, 12 tile taps; 827 pad buffers brought the taps' mean leaf arrivals at SS from 139.8-819.1 ps to 817.6-836.7 ps. After repair, on placement estimates:
+
+::
+
+    setup at SS  wns    -89.8 ps  tns   -28436.1 ps
+    hold at FF   wns   -107.8 ps  tns   -40905.2 ps
+    cells 85,153 (and 9,944 taps), 1,194 clock buffers, SLVT 18.6%
+
+The trips that miss: the samples' first trip -72.1 ps (92 endpoints), the tiles to the hub -69.5 ps (116), LLR collection to gather -72.8 ps (3), the hub to the tiles -68.5 ps (7). Hold repair inserted 229 delay cells and stopped at its margin (``RSZ-0064``); the worst hold paths are inside the hub and on the APB registers' scan inputs.
+
+The worst setup path after repair is inside the hub's first divider, from ``reciprocal[3]`` to ``result_error[21]``: 823 ps of logic, all SLVT, between two registers about 60 um apart whose taps are padded separately. The launching register's clock arrives at 841 ps through 27 pad stages, the capturing one's at 723 ps through 22 stages and a different spine branch, so the capture comes 118 ps early, and the 5% derates act on almost all of both clock paths. The taps agree on their mean arrival, not on each register's.
+
+Two trials on this placement
+============================
+
+Both were run in scratch folders with the early views, at 3 threads. The first is adopted in ``flow/llr_top/place_pipeline.tcl`` for the next build of the top; the routed top of this record was placed before it.
+
+**Eastern distribution registers halfway along the whole trip** (``top_place_17``). ``place_pipeline.tcl`` puts the distribution registers of tiles 8 to 11 in the hub, straight below their feed registers, so the first trip from the input registers at the west end runs about 900 um and the second, north to the feed registers, up to about 450 um. In the trial each of those registers stands in the south strip at half the Manhattan length of the whole trip from the input registers (x 558 to 680 um). Placement ended at WNS -19.3 ps and TNS -39.5 ps, with the first trip at +145.2 ps and the second at +114.5 ps. On the global route's parasitics both trips came out at +62 ps, WNS -115.3 ps (hub to the tiles) and TNS -7,166 ps, but the overflow rose from 387 to 604 units, mostly in the west strip (299, of which 182 on M3), where the second trips of the eastern tiles now run north. The trips are balanced, for 217 more units of overflow, which stays well under the 1,000 units that the route stage hands to the detailed router.
+
+**Pads shared at the spine** (``top_cts_7``). Each spine point's branch buffer was delayed by the smallest lag of the taps that it drives, and only the rest was padded at each tap: 164 shared pads and 319 at the taps, 483 in all against 827. After repair setup was -97.5 ps and hold -108.2 ps, no better than ``top_cts_6``; the worst path is the same divider path, between taps off different spine points. Fewer pads did not bring the registers of neighbouring taps closer.
+
+What limits the top
+===================
+
+The core clock's insertion of about 830 ps at SS is almost all clock that the two ends of a path do not share: each tap has its own chain of pads from its branch buffer, so registers 60 um apart in the hub are clocked through different chains of 20 to 30 stages, and the 5% derates act on both. A tree in which nearby registers share most of their clock path (one tap for the hub's dividers, and the balancing done on the spine between regions rather than at each tap) is the next change to try; the shared-pad trial shows that moving the pads alone is not enough.
+
+Route
+=====
+
+The first run of ``flow/llr_top/route.tcl`` on ``top_cts_6`` (``top_route_2``) ended its first ten global-route rounds after about 17 minutes, then took the non-default rule off one clock net (``GRT-0273``, ``clk_tap_14_2``) and began ten more rounds, as ``top_route_b`` had done before; it was stopped. The tree builder gives 134 nets such a rule, so the stage now takes the rules off every net before global routing, and the clock routes at the signal rule. The second run (``top_route_3``) routed globally and then stopped on the congestion report's path, which had been passed to ``tee`` in braces and so reached the router unsubstituted (``ODB-0269``); the command is now built as a list.
