@@ -717,3 +717,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_route.rst
+   * - ``top_route_4``
+     - top
+     - route stage on ``top_cts_6``: global route, slew repair, then setup repair on global-route parasitics stopped by hand after 65 minutes, no database
+     -
+     -
+     -
+     - 437
+     -
+     -
+     - top_route.rst
+   * - ``top_place_18``
+     - top
+     - ``make top-place`` on the flow with the distribution registers halfway and the routed tile's views; stopped before its global route
+     - -131.3
+     - -176
+     - -182.7 (FF, before hold repair)
+     -
+     -
+     -
+     - top_route.rst

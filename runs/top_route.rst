@@ -52,3 +52,7 @@ Route
 =====
 
 The first run of ``flow/llr_top/route.tcl`` on ``top_cts_6`` (``top_route_2``) ended its first ten global-route rounds after about 17 minutes, then took the non-default rule off one clock net (``GRT-0273``, ``clk_tap_14_2``) and began ten more rounds, as ``top_route_b`` had done before; it was stopped. The tree builder gives 134 nets such a rule, so the stage now takes the rules off every net before global routing, and the clock routes at the signal rule. The second run (``top_route_3``) routed globally and then stopped on the congestion report's path, which had been passed to ``tee`` in braces and so reached the router unsubstituted (``ODB-0269``); the command is now built as a list.
+
+The third run (``top_route_4``, commit c5c6de5, 8 threads until detailed routing) took pin access and ten global-route rounds in about 30 minutes and left 437 units of overflow, under the stage's limit of 1,000. The slew repair on the global route's parasitics then inserted 268 buffers on 186 nets in about 15 minutes. Setup repair on those parasitics began at -315.3 ps (1,437 endpoints, worst on tile 9's distribution data, the first trip that the flow now balances) and had not reached its first progress line after 65 minutes, since each move is followed by an incremental global route; the run was stopped there, without a database. The route stage is now two stages, each with its own database: ``flow/llr_top/global_route.tcl`` (non-default rules off, pin access, ten rounds, the overflow limit, the slew repair, ``5_global_route.odb``) and ``flow/llr_top/detail_route.tcl`` (antennas, detailed routing at 12 threads, ``5_route.odb`` and its parasitics). Setup and hold stay as the clock-tree stage repaired them, and are to be mended on the routed database.
+
+``make top-place top-cts`` was also started in its own folder on the committed flow with the distribution registers halfway (commit b4acc58) and the routed tile's views (``top_place_18``, 4 threads), and stopped after placement: WNS -131.3 ps and TNS -176.3 ps under ideal clocks, both sample trips met (+142.3 and +126.6 ps), the hub to the tiles at +0.7 ps. The one failing endpoint is the valid flag that gathers the western tiles' LLR collection flags into the hub (``u_egress.hub_west_valid``), from tile 0's collection register about 850 um away through an OR4 and a 382 ps wire stage; ``top_place_16`` and ``top_place_17`` had it at -50.3 and -19.3 ps. It is one register-to-register trip across the southern leg with logic in it, and is listed with the top's timing.

@@ -70,10 +70,11 @@ $(TOP_BUILD)/reports/check_floorplan.txt: $(TOP_BUILD)/3_place.odb FORCE
 	@$(TOP_OPENROAD) flow/check_floorplan.tcl > $@ 2>&1; status=$$?; grep -v '^OpenROAD\|^Features\|license' $@; exit $$status
 
 # clock tree, routing and final database of the top
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-global-route top-route top-final
 TOP_STAGE_FLOW := $(TOP_FLOW) flow/stage_report.tcl flow/llr_top/timing_report.tcl flow/constraints/llr_top.func.sdc
 
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/final_clock.txt $(TOP_BUILD)/reports/llr_top_final.png
 
@@ -84,11 +85,19 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/cts.tcl,$(TOP_BUILD),4_cts)
 	$(call unmatched,$(TOP_BUILD)/logs/4_cts.log)
 
-$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_cts.odb flow/llr_top/route.tcl $(TOP_STAGE_FLOW),$(TOOL_VERSIONS))
+# global route, with the slew repair on its parasitics, then detailed route, each with its own database
+$(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_cts.odb flow/llr_top/global_route.tcl flow/llr_top/route_layers.tcl $(TOP_STAGE_FLOW),$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/stamps/global_route
+	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/global_route.tcl,$(TOP_BUILD),5_global_route)
+	$(call unmatched,$(TOP_BUILD)/logs/5_global_route.log)
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/5_global_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_global_route.odb flow/llr_top/detail_route.tcl $(TOP_STAGE_FLOW),$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/route.tcl,$(TOP_BUILD),5_route)
+	$(call run,env $(TOP_ENV) $(TOP_OPENROAD) flow/llr_top/detail_route.tcl,$(TOP_BUILD),5_route)
 	$(call unmatched,$(TOP_BUILD)/logs/5_route.log)
 
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_route.odb FORCE

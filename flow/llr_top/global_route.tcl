@@ -55,12 +55,11 @@ if {$overflow > 1000} {
   error "global route: $overflow units of overflow, more than the detailed router is left"
 }
 
-# repair on global route parasitics, with the tile's margins for what extraction adds
+# repair on global-route parasitics: slews and capacitances only. Setup repair on these parasitics ran for
+# over an hour at this size without reaching its first progress line (top_route_4), one incremental global
+# route after each move, so setup and hold stay as the clock-tree stage repaired them.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 global_route -start_incremental
 puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
@@ -69,37 +68,3 @@ check_placement -verbose
 estimate_parasitics -global_routing
 stage_report global_route
 write_db $build/5_global_route.odb
-
-# antennas
-set antenna_layers 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  incr antenna_layers [$layer hasDefaultAntennaRule]
-}
-if {$antenna_layers} {
-  repair_antennas -iterations 5
-} else {
-  puts "antennas: the technology LEF has no antenna rules, so there is nothing to repair"
-}
-
-# detailed route; the result depends on the thread count, which is pinned for that reason
-set_thread_count 12
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-write_report route_drc.txt "router violations $violations"
-set_thread_count $num_threads
-
-# database and DEF before extraction, which drops the router's patches
-# violations left by the router are judged by sign-off's drc check, so the stage goes on to the GDS
-write_db $build/5_route.odb
-write_def $build/5_route.def
-if {$violations} {
-  puts "detailed_route: $violations violations left"
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-stage_report route
