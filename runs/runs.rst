@@ -737,3 +737,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_route.rst
+   * - ``top_cts_8``
+     - top
+     - trial: register taps of 120 um (adopted), on ``top_place_18``
+     - -125.9
+     - -11,910
+     - -112.4 (FF)
+     -
+     -
+     -
+     - top_route.rst

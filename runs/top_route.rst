@@ -56,3 +56,16 @@ The first run of ``flow/llr_top/route.tcl`` on ``top_cts_6`` (``top_route_2``) e
 The third run (``top_route_4``, commit c5c6de5, 8 threads until detailed routing) took pin access and ten global-route rounds in about 30 minutes and left 437 units of overflow, under the stage's limit of 1,000. The slew repair on the global route's parasitics then inserted 268 buffers on 186 nets in about 15 minutes. Setup repair on those parasitics began at -315.3 ps (1,437 endpoints, worst on tile 9's distribution data, the first trip that the flow now balances) and had not reached its first progress line after 65 minutes, since each move is followed by an incremental global route; the run was stopped there, without a database. The route stage is now two stages, each with its own database: ``flow/llr_top/global_route.tcl`` (non-default rules off, pin access, ten rounds, the overflow limit, the slew repair, ``5_global_route.odb``) and ``flow/llr_top/detail_route.tcl`` (antennas, detailed routing at 12 threads, ``5_route.odb`` and its parasitics). Setup and hold stay as the clock-tree stage repaired them, and are to be mended on the routed database.
 
 ``make top-place top-cts`` was also started in its own folder on the committed flow with the distribution registers halfway (commit b4acc58) and the routed tile's views (``top_place_18``, 4 threads), and stopped after placement: WNS -131.3 ps and TNS -176.3 ps under ideal clocks, both sample trips met (+142.3 and +126.6 ps), the hub to the tiles at +0.7 ps. The one failing endpoint is the valid flag that gathers the western tiles' LLR collection flags into the hub (``u_egress.hub_west_valid``), from tile 0's collection register about 850 um away through an OR4 and a 382 ps wire stage; ``top_place_16`` and ``top_place_17`` had it at -50.3 and -19.3 ps. It is one register-to-register trip across the southern leg with logic in it, and is listed with the top's timing.
+
+Taps of 120 um
+==============
+
+``flow/llr_top/cts.tcl`` with the register regions of the trunk at 120 um instead of 60 um, in a scratch copy, on the make-built placement ``top_place_18`` (distribution registers halfway, the routed tile's views), 3 threads (``top_cts_8``, 80 minutes): 18 register taps instead of 37, 464 pad buffers instead of 827, the taps' mean leaf arrivals at 818.0 to 835.7 ps at SS. After repair, on placement estimates:
+
+::
+
+    setup at SS  wns   -125.9 ps  tns   -11909.6 ps
+    hold at FF   wns   -112.4 ps  tns   -43214.9 ps
+    cells 85,529 (and 9,944 taps), 1,285 clock buffers, SLVT 18.7%
+
+The samples' trips are met (+17.5 and +38.1 ps); the worst endpoint is the western valid flag into the hub that already missed by 131.3 ps at placement, then the tiles to the hub (-92.6 ps, 50 endpoints), LLR collection to gather (34 endpoints) and the hub to the tiles (-72.1 ps, 6). Setup TNS is -11.9 ns against -28.4 ns in ``top_cts_6``, and the failing endpoints 427 against 1,450, most of the difference inside the hub. The run changed the placement and the tap size together against ``top_cts_6``, so the two are not separated; the 120 um regions are adopted in ``flow/llr_top/clock_trunk.tcl``. Hold is no better, and the unshared insertion of about 830 ps remains.

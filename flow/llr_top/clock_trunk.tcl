@@ -6,7 +6,12 @@
 # are clocked together.
 
 set trunk_spacing 120.0
-set tap_spacing 60.0
+# register regions of 120 um: registers in one region share the tree below its tap, while two regions are
+# padded apart and share only the spine. With 60 um regions the worst path after the tree ran between two
+# registers of the hub's first divider in neighbouring regions, clocked through 27 and 22 pad stages
+# (top_cts_6); with 120 um regions setup TNS after the tree was -11.9 ns against -28.4 ns (top_cts_8, on
+# the placement with the distribution registers halfway).
+set tap_spacing 120.0
 set trunk_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set pad_cell BUFx2_ASAP7_75t_L

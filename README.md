@@ -12,7 +12,7 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off after the ECO and threshold swaps; top placed with the tile's views: WNS -50.3 ps (ideal clocks), -19.3 ps with the eastern distribution registers halfway along the trip (trial, adopted at b4acc58); after the clock trunk -89.8 ps (flow report, estimated parasitics) | `tile_signoff_10` (tile built at 1a2d2cb), `top_place_16`, `top_place_17`, `top_cts_6` (1a2d2cb) |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off after the ECO and threshold swaps; top placed with the tile's views: WNS -50.3 ps (ideal clocks), -19.3 ps with the eastern distribution registers halfway along the trip (trial, adopted at b4acc58); after the clock trunk -89.8 ps (flow report, estimated parasitics), and -125.9 ps with TNS -11.9 ns (against -28.4 ns) with the distribution registers halfway and taps of 120 um, both adopted | `tile_signoff_10` (tile built at 1a2d2cb), `top_place_16`, `top_place_17`, `top_cts_6` (1a2d2cb), `top_cts_8` (trial) |
 | hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps at sign-off; top after the clock trunk: -107.8 ps at FF, inside the hub and on the APB registers' scan inputs, where the hold uncertainty of `pclk` is 200 ps | `tile_signoff_10`, `top_cts_6` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
