@@ -747,3 +747,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_route.rst
+   * - ``top_route_5``
+     - top
+     - global-route stage and detailed routing on ``top_cts_6``: 437 units of overflow; detailed routing 24,744 violations after its first iteration, not finished in the session
+     - -315.3 (global-route parasitics)
+     - -73,435
+     - -106.8 (FF)
+     - 437
+     - 24,744 (router, first iteration)
+     -
+     - top_route.rst

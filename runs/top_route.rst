@@ -69,3 +69,10 @@ Taps of 120 um
     cells 85,529 (and 9,944 taps), 1,285 clock buffers, SLVT 18.7%
 
 The samples' trips are met (+17.5 and +38.1 ps); the worst endpoint is the western valid flag into the hub that already missed by 131.3 ps at placement, then the tiles to the hub (-92.6 ps, 50 endpoints), LLR collection to gather (34 endpoints) and the hub to the tiles (-72.1 ps, 6). Setup TNS is -11.9 ns against -28.4 ns in ``top_cts_6``, and the failing endpoints 427 against 1,450, most of the difference inside the hub. The run changed the placement and the tap size together against ``top_cts_6``, so the two are not separated; the 120 um regions are adopted in ``flow/llr_top/clock_trunk.tcl``. Hold is no better, and the unshared insertion of about 830 ps remains.
+
+Detailed route, first iterations
+================================
+
+The two route stages were then run directly on ``top_cts_6`` (run ``top_route_5``, commit ba82742, 4 threads, detailed routing at 12 threads, the routed tile's views). The global-route stage took 55 minutes: pin access and ten rounds with 437 units of overflow again, and the slew repair. On the global route's parasitics it ended at setup -315.3 ps (TNS -73.4 ns) at SS, on the eastern tiles' first sample trip that the flow has since balanced, and hold -106.8 ps (TNS -64.1 ns) at FF; 85,421 cells, 18.6% SLVT. Detailed routing started at 16:57. Its first iteration took about 45 minutes on a machine that also ran a clock-tree build, and left 24,744 violations; the second was under way when this record was written, at about 20 minutes an iteration. It did not finish within the session, so the top has no routed database, GDS or sign-off run yet, and the stages after it (``final.tcl``, the GDS, the clock report and the picture) have not been run on a top.
+
+The clock-tree stage was also started through ``make top-cts`` on ``top_place_18`` in its own folder, with the flow as committed at d67f83d (distribution registers halfway, taps of 120 um, 4 threads), so that the next route can start from a database that ``make`` itself built; it had not finished when this record was written.

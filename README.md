@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top is placed and has its clock tree; the table in beats, the chain-hop repeaters and a fix of the repeaters' strip took its global-route overflow from 31,203 to 387 units after placement and 437 after the clock tree, which is still not zero. Its setup misses by 89.8 ps and its hold by 107.8 ps after the clock tree (`top_cts_6`), limited by a clock trunk whose insertion of about 830 ps is mostly unshared between the two ends of a path. The top's detailed route, GDS and full `signoff run` are the open items of the first full pass (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top is placed and has its clock tree; the table in beats, the chain-hop repeaters and a fix of the repeaters' strip took its global-route overflow from 31,203 to 387 units after placement and 437 after the clock tree, which is still not zero. Its setup misses by 89.8 ps and its hold by 107.8 ps after the clock tree (`top_cts_6`), limited by a clock trunk whose insertion of about 830 ps is mostly unshared between the two ends of a path. Its detailed route was started with that overflow and left 24,744 violations after its first iteration; it did not finish, so the top's routed database, GDS and full `signoff run` are the open items of the first full pass (`runs/top_route.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
