@@ -29,7 +29,7 @@ if {$antenna_layers} {
 
 # detailed route; the result depends on the thread count, which is pinned for that reason
 set_thread_count 12
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 set violations [drt::detailed_route_num_drvs]
 write_report route_drc.txt "router violations $violations"
 set_thread_count $num_threads

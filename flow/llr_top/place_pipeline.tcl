@@ -292,6 +292,44 @@ foreach {name toward} [list u_control.sample_ready $input_center u_control.outpu
     [expr {([lindex $hub_center 1] + [lindex $toward 1]) / 2}] 2 control
 }
 
+# the gather stage's valid flags of the southern leg, each the AND of the collection flags of the four
+# tiles whose LLRs climb one side strip (top_egress): halfway along the trip from the farthest of those
+# collection registers to the output valid register, measured along the L, east along the south strip and
+# then north. Left to global placement, the western flag stood in the hub about 850 um from tile 0's
+# collection register and missed by 131.3 ps, the only failing endpoint of that placement, while the
+# gather data of the same length met (top_place_18).
+lassign [port_pin llr_valid] output_valid_x output_valid_y
+foreach {name tiles} {u_egress.hub_west_valid {0 2 4 6} u_egress.hub_east_valid {1 3 5 7}} {
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string match "$name\$*" [string map {\\ {}} [$inst getName]]]} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    error "place_pipeline: no register $name"
+  }
+  set far ""
+  foreach tile $tiles {
+    lassign [dict get $block_center "collection $tile"] x y
+    set length [expr {abs($output_valid_x - $x) + abs($output_valid_y - $y)}]
+    if {$far eq "" || $length > [lindex $far 0]} {
+      set far [list $length $x $y]
+    }
+  }
+  lassign $far length x y
+  set east [expr {abs($output_valid_x - $x)}]
+  set half [expr {$length / 2}]
+  if {$half <= $east} {
+    set x [expr {$x + ($output_valid_x > $x ? $half : -$half)}]
+    set y $strip_middle
+  } else {
+    set y [expr {$y + ($half - $east)}]
+    set x $output_valid_x
+  }
+  place_flop $flop $x $y 2 control
+}
+
 # branch resolution: map capture, prefix and state registers together in the middle of the hub, spaced
 # for the prefix logic between them
 place_block [stage_flops resolve] $leg_middle [dbu [expr {$hub_height / 2}]] 6 resolve

@@ -25,6 +25,12 @@ set repair_growth 0.25
 # could not hold a chain hop of 640 wires beside the buses.
 set layer_share {M2 0.75 M3 0.75 M4 0.75 M5 0.75 M6 0.85 M7 0.85}
 
+# last iteration of the detailed router. The first pass of the top routes a global route that still has
+# overflow (top_route_5: 24,744 violations after the first iteration, about 20 minutes for each further one),
+# so the router stops after a bounded number of iterations and the violations that are left go to sign-off's
+# drc check. With no overflow the platform's 64 applies.
+set route_end_iter 8
+
 # placement grid steps that keep tile pins on the top's M4 and M5 tracks
 set grid_x 0.432
 set grid_y 2.16
