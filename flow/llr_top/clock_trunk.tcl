@@ -1,13 +1,18 @@
-# trunk of clk: a spine of buffers from the clk pin west along the south strip to tile 0, and east to the
-# corner and north up the east strip to tile 11. The clk pin sits where both legs are equally long. Each
-# register region gets a tap buffer off the nearest spine point, and each tile's clock pin a buffer of its
-# own. The tree builder fills in below the register taps only, and the taps are then padded with delay
-# buffers so that the top's registers and the tiles' registers (through each tile's own insertion delay)
-# are clocked together.
+# trunk of clk: from the clk pin, an equal-length binary tree along each of the two legs of the L, west
+# along the south strip to tile 0, and east to the corner and north up the east strip. The clk pin sits where
+# both legs are about equally long. Each register region gets a tap buffer off the nearest leaf of the tree,
+# and each tile's clock pin a buffer of its own, which is moved up the tree as far as the tile's own
+# insertion delay asks. The tree builder fills in below the register taps only, and the taps are then padded
+# with delay buffers so that the top's registers and the tiles' registers (through each tile's own insertion
+# delay) are clocked together. With a spine padded at each tap instead, setup after the tree was -125.9 ps
+# (TNS -11.9 ns) and hold in the core clock -24.2 ps at FF (top_cts_8); with this tree on the same floorplan
+# -73.5 ps (TNS -6.3 ns) and +4.3 ps (top_cts_10).
 
-set trunk_spacing 120.0
+# repeaters of the tree every 60 um, so that a stage's delay is mostly the buffer's, which scales with the
+# corner as the pads and the tiles' own trees do
+set trunk_spacing 60.0
 # register regions of 120 um: registers in one region share the tree below its tap, while two regions are
-# padded apart and share only the spine. With 60 um regions the worst path after the tree ran between two
+# padded apart and share only the tree above them. With 60 um regions the worst path after the tree ran between two
 # registers of the hub's first divider in neighbouring regions, clocked through 27 and 22 pad stages
 # (top_cts_6); with 120 um regions setup TNS after the tree was -11.9 ns against -28.4 ns (top_cts_8, on
 # the placement with the distribution registers halfway).
@@ -50,6 +55,41 @@ proc iterm_location {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# length of a leg's path and the point at a distance along it
+proc leg_length {corners} {
+  set length 0.0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+proc leg_point {corners s} {
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set part [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$s <= $part} {
+      set f [expr {$part > 0 ? $s / $part : 0.0}]
+      return [list [expr {[lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set s [expr {$s - $part}]
+  }
+  return [lindex $corners end]
+}
+
+# repeaters along a leg from distance s0 to s1, one each trunk spacing; returns the net at s1
+proc trunk_edge {name feed corners s0 s1} {
+  global trunk_spacing trunk_cell
+  set stages [expr {max(0, int(ceil(abs($s1 - $s0) / $trunk_spacing)) - 1)}]
+  for {set k 1} {$k <= $stages} {incr k} {
+    lassign [leg_point $corners [expr {$s0 + ($s1 - $s0) * $k / ($stages + 1.0)}]] x y
+    set inst [trunk_buffer ${name}_r$k $trunk_cell $x $y]
+    [$inst findITerm A] connect $feed
+    set feed [trunk_net ${name}_r$k]
+    [$inst findITerm Y] connect $feed
+  }
+  return $feed
+}
+
 proc build_clock_trunk {clock_port} {
   global trunk_spacing tap_spacing trunk_cell tap_cell
   set block [ord::get_db_block]
@@ -78,51 +118,62 @@ proc build_clock_trunk {clock_port} {
     }
   }
 
-  # spine points: the root at the pin, then west and east, then north
-  set points [list [list root $pin_x $spine_y ""]]
-  set index 0
-  for {set x [expr {$pin_x - $trunk_spacing}]} {$x > $west_end} {set x [expr {$x - $trunk_spacing}]} {
-    lappend points [list west_$index $x $spine_y [lindex $points end 0]]
-    incr index
+  # the spine's two legs as paths from the pin: west along the south strip to tile 0, and east along the
+  # strip to the corner, then north up the east strip to the northernmost clock sink
+  set north_end $spine_y
+  foreach iterm $sinks {
+    set north_end [expr {max($north_end, [lindex [iterm_location $iterm] 1])}]
   }
-  set previous root
-  set index 0
-  for {set x [expr {$pin_x + $trunk_spacing}]} {$x < $east_x} {set x [expr {$x + $trunk_spacing}]} {
-    lappend points [list east_$index $x $spine_y $previous]
-    set previous east_$index
-    incr index
-  }
-  lappend points [list east_$index $east_x $spine_y $previous]
-  set previous east_$index
-  set index 0
-  for {set y [expr {$spine_y + $trunk_spacing}]} {$y < $die_top} {set y [expr {$y + $trunk_spacing}]} {
-    lappend points [list north_$index $east_x $y $previous]
-    set previous north_$index
-    incr index
-  }
+  set legs [dict create \
+    west [list [list $pin_x $spine_y] [list $west_end $spine_y]] \
+    east [list [list $pin_x $spine_y] [list $east_x $spine_y] [list $east_x $north_end]]]
 
-  # at each point a spine buffer drives on to the next points only, and a branch buffer beside it drives
-  # the taps, so that the taps' wires do not load the spine
+  # an equal-length binary tree on each leg: the root drives the centre of the leg, each node the centres
+  # of the two halves of its segment, down to leaves no longer than the tap spacing. Every leaf is reached
+  # through the same length of wire and the same number of buffers, so that the leaves agree at every
+  # corner; a spine padded at each tap agreed at SS only, since its wire delay does not scale with the
+  # corner as the pads do (top_cts_6, hold at FF).
   $port disconnect
   set pin_net [trunk_net clk_pin]
   $port connect $pin_net
+  set root [trunk_buffer clk_trunk_root $trunk_cell $pin_x $spine_y]
+  [$root findITerm A] connect $pin_net
+  set root_out [trunk_net clk_trunk_root]
+  [$root findITerm Y] connect $root_out
   set spine [dict create]
-  foreach point $points {
-    lassign $point name x y parent
-    set inst [trunk_buffer clk_trunk_$name $trunk_cell $x $y]
-    set net [trunk_net clk_trunk_$name]
-    [$inst findITerm Y] connect $net
-    set branch [trunk_buffer clk_branch_$name $trunk_cell $x $y]
-    set branch_net [trunk_net clk_branch_$name]
-    [$branch findITerm Y] connect $branch_net
-    dict set spine $name [list $x $y $inst $branch_net $net $branch]
-  }
-  foreach point $points {
-    lassign $point name x y parent
-    lassign [dict get $spine $name] x y inst branch_net net branch
-    set feed [expr {$parent eq "" ? $pin_net : [lindex [dict get $spine $parent] 4]}]
-    [$inst findITerm A] connect $feed
-    [$branch findITerm A] connect $feed
+  set ::clock_tree_nodes [dict create]
+  dict for {leg corners} $legs {
+    set length [leg_length $corners]
+    set depth 0
+    while {$length / (1 << $depth) > $tap_spacing} {
+      incr depth
+    }
+    puts [format "clock trunk: %s leg %.1f um, %d levels, leaves of %.1f um" $leg $length [expr {$depth + 1}] [expr {$length / (1 << $depth)}]]
+    # level 0 from the root at the pin
+    set level_nodes [list [list 0 0.0 $root_out clk_trunk_root]]
+    for {set level 0} {$level <= $depth} {incr level} {
+      set next {}
+      set span [expr {$length / (1 << $level)}]
+      foreach parent $level_nodes {
+        lassign $parent parent_index parent_s parent_net parent_name
+        foreach index [expr {$level == 0 ? [list 0] : [list [expr {2 * $parent_index}] [expr {2 * $parent_index + 1}]]}] {
+          set s [expr {($index + 0.5) * $span}]
+          set name ${leg}_${level}_$index
+          set feed [trunk_edge clk_trunk_$name $parent_net $corners $parent_s $s]
+          lassign [leg_point $corners $s] x y
+          set inst [trunk_buffer clk_trunk_$name $trunk_cell $x $y]
+          [$inst findITerm A] connect $feed
+          set net [trunk_net clk_trunk_$name]
+          [$inst findITerm Y] connect $net
+          dict set ::clock_tree_nodes clk_trunk_$name [list $x $y $net $parent_name $level]
+          lappend next [list $index $s $net clk_trunk_$name]
+          if {$level == $depth} {
+            dict set spine $name [list $x $y $inst $net $net $inst]
+          }
+        }
+      }
+      set level_nodes $next
+    }
   }
 
   # register regions on a grid of the tap spacing; each gets a tap buffer at the centre of its sinks. Clock
@@ -191,7 +242,13 @@ proc build_clock_trunk {clock_port} {
   }
   odb::dbNet_destroy $root_net
   global_connect
-  puts "clock trunk: [dict size $spine] spine buffers, [llength $tap_nets] register taps, [llength $tile_taps] tile taps"
+  set tree_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+      incr tree_cells
+    }
+  }
+  puts "clock trunk: $tree_cells tree buffers, [dict size $spine] leaves, [llength $tap_nets] register taps, [llength $tile_taps] tile taps"
   return $tap_nets
 }
 
@@ -237,6 +294,83 @@ proc leaf_arrival {inst tile_insertion} {
     error "leaf_arrival: no registers below [$inst getName]"
   }
   return [expr {$total / $count}]
+}
+
+# output arrival of a buffer at SS
+proc buffer_arrival {inst} {
+  return [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+}
+
+# each tile tap first hangs from the leaf nearest the tile. The tile's own tree delays its registers by its
+# insertion, so the tap is moved up the tree to the deepest node from which its registers are reached no later
+# than the latest register tap's, through repeaters every trunk spacing, first along the spine's strip to the tap's row and then along
+# that row; the pads then fill the rest.
+proc lift_tile_taps {tile_insertion margin} {
+  global trunk_spacing
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latest 0.0
+  set tiles {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk_tap_* $name]} continue
+    if {[string match clk_tap_u_tile_* $name]} {
+      lappend tiles $inst
+    } else {
+      set latest [expr {max($latest, [leaf_arrival $inst $tile_insertion])}]
+    }
+  }
+  set target [expr {$latest - $margin}]
+  foreach tap $tiles {
+    set arrival [leaf_arrival $tap $tile_insertion]
+    if {$arrival <= $target} continue
+    # the chain of buffers from the tap back to the root, and the delay of one of its stages
+    set chain {}
+    set net [[$tap findITerm A] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set steps {}
+    foreach near [lrange $chain 0 end-1] far [lrange $chain 1 end] {
+      lappend steps [expr {[buffer_arrival $near] - [buffer_arrival $far]}]
+    }
+    set stage [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    lassign [$tap getLocation] tx ty
+    set tx [ord::dbu_to_microns $tx]
+    set ty [ord::dbu_to_microns $ty]
+    set leaf [lindex $chain 0]
+    lassign [dict get $::clock_tree_nodes [$leaf getName]] lx ly
+    set leaf_stages [expr {int(ceil((abs($tx - $lx) + abs($ty - $ly)) / $trunk_spacing))}]
+    set rest [expr {$arrival - [buffer_arrival $leaf] - $stage * $leaf_stages}]
+    set chosen ""
+    foreach inst $chain {
+      set name [$inst getName]
+      if {![dict exists $::clock_tree_nodes $name]} continue
+      lassign [dict get $::clock_tree_nodes $name] nx ny
+      set stages [expr {int(ceil((abs($tx - $nx) + abs($ty - $ny)) / $trunk_spacing))}]
+      set chosen [list $inst $nx $ny]
+      if {[buffer_arrival $inst] + $stage * $stages + $rest <= $target} break
+    }
+    if {$chosen eq "" || [lindex $chosen 0] eq $leaf} continue
+    lassign $chosen node nx ny
+    set feed [trunk_edge clk_feed_[$tap getName] [[$node findITerm Y] getNet] \
+      [list [list $nx $ny] [list $nx $ty] [list $tx $ty]] 0.0 [expr {abs($tx - $nx) + abs($ty - $ny)}]]
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts [format "clock taps: %s from %s, estimated %.1f ps against %.1f" [$tap getName] [$node getName] \
+      [expr {[buffer_arrival $node] + $stage * int(ceil((abs($tx - $nx) + abs($ty - $ny)) / $trunk_spacing)) + $rest}] $target]
+  }
+  global_connect
+  detailed_placement
 }
 
 # pads every tap but the latest with delay buffers ahead of it, from the slow corner's arrivals. The first

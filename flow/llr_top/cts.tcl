@@ -37,6 +37,7 @@ detailed_placement
 # taps padded to one leaf arrival at SS, the tiles' through their own insertion delay
 set_propagated_clock [all_clocks]
 set tile_delay [tile_insertion [dict get $tile_liberty slow]]
+lift_tile_taps $tile_delay 20.0
 lassign [balance_clock_taps $tile_delay 3] earliest latest
 puts [format "clock taps after padding: mean leaf arrival %.1f to %.1f ps" $earliest $latest]
 

@@ -25,7 +25,14 @@ foreach cell $fill_cells {
 filler_placement $fillers
 check_placement -verbose
 
-# supplies of every cell and tile
+# supplies of every cell and tile. The chain-hop repeaters are marked do-not-touch from placement on, so
+# that repair keeps them, and global_connect skips such cells, which left their supply pins unconnected
+# (top_route_6); the route is done, so the mark is taken off first.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

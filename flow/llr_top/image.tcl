@@ -14,6 +14,5 @@ if {$stage eq "place"} {
   save_image -width 600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical false} \
     $reports/llr_top_final.png
 }
