@@ -39,8 +39,10 @@ proc trunk_buffer {name cell x y} {
 }
 
 # a clock net, so that the estimates take the clock wire model and routing the clock layers
+# a net of the trunk is named after the buffer that drives it, with a suffix, since Verilog keeps instance
+# and net names in one name space and the netlist of a buffer and a net of one name does not read
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

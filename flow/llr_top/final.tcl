@@ -42,6 +42,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Verilog keeps instance and net names in one name space: a net that shares its name with an instance is
+# renamed, as the clock trunk named its nets until commit bc2e171 (top_signoff_1: the netlist did not read)
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]_net
+    if {[$block findNet $name] ne "NULL" || ![$net rename $name]} {
+      error "net [$net getName] shares its name with an instance and could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # every signal net with wires
 set unrouted {}
 foreach net [$block getNets] {
