@@ -135,11 +135,7 @@ proc build_clock_trunk {clock_port} {
   # through the same length of wire and the same number of buffers, so that the leaves agree at every
   # corner; a spine padded at each tap agreed at SS only, since its wire delay does not scale with the
   # corner as the pads do (top_cts_6, hold at FF).
-  $port disconnect
-  set pin_net [trunk_net clk_pin]
-  $port connect $pin_net
   set root [trunk_buffer clk_trunk_root $trunk_cell $pin_x $spine_y]
-  [$root findITerm A] connect $pin_net
   set root_out [trunk_net clk_trunk_root]
   [$root findITerm Y] connect $root_out
   set spine [dict create]
@@ -239,10 +235,12 @@ proc build_clock_trunk {clock_port} {
       lappend tap_nets [$net getName]
     }
   }
+  # the port keeps its own net, which now drives the root buffer alone: the netlist writer gives an input port
+  # no assignment to a net of another name, which left the whole tree undriven (top_signoff_1)
   if {[llength [$root_net getITerms]] != 0} {
     error "build_clock_trunk: [llength [$root_net getITerms]] sinks left on $clock_port"
   }
-  odb::dbNet_destroy $root_net
+  [$root findITerm A] connect $root_net
   global_connect
   set tree_cells 0
   foreach inst [$block getInsts] {

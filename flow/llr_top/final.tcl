@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # Verilog keeps instance and net names in one name space: a net that shares its name with an instance is
-# renamed, as the clock trunk named its nets until commit bc2e171 (top_signoff_1: the netlist did not read)
+# renamed, as the clock trunk named its nets in the build of top_route_6 (top_signoff_1: the netlist did not read)
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -55,6 +55,19 @@ foreach net [$block getNets] {
   }
 }
 puts "nets renamed apart from instances: $renamed"
+
+# an input port's net takes the port's name: the netlist writer gives an input port no assignment to a net of
+# another name, so the clock trunk's root buffer, on a net clk_pin in the build of top_route_6, was undriven in the
+# netlist (top_signoff_1)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getName] ne [$bterm getName]} {
+    if {[$block findNet [$bterm getName]] ne "NULL" || ![$net rename [$bterm getName]]} {
+      error "the net of input port [$bterm getName] could not take the port's name"
+    }
+    puts "net [$bterm getName] renamed from its port's other name"
+  }
+}
 
 # every signal net with wires
 set unrouted {}
