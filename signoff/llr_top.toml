@@ -38,6 +38,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock or tile tree to another, transparent while the launching clock is low"
 
+# register bits that no register uses: the interface description (APB registers) has unused bits read as 0 and
+# ignored on write, and bits 12 to 15 and 30 to 31 are unused in every register
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "bits 12 to 15 and 30 to 31 are unused in every APB register, and unused bits read as 0 (interface description, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "bits 12 to 15 and 30 to 31 are unused in every APB register, and unused bits are ignored on write (interface description, APB registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
