@@ -7,13 +7,21 @@ platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 design = os.environ["DESIGN"]
 flavours = ("L", "R", "SL")
 
+# hardened blocks' abstracts, with whole paths: the reader takes a relative path from the DEF's folder, and a
+# block whose LEF it does not find becomes a dummy of no size, so that a mirrored block lands one width off
+# (top_signoff_1: tiles 8 and 10 in the wrong place in the GDS)
+block_lefs = [os.path.abspath(path) for path in os.environ.get("BLOCK_LEFS", "").split()]
+for path in block_lefs:
+    if not os.path.isfile(path):
+        sys.exit("error: block LEF %s does not exist" % path)
+
 # the platform's technology and layer map; LEF paths given whole, since the .lyt's count from the DEF's folder
 technology = pya.Technology()
 technology.load(platform + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + [
     "%s/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % (platform, flavour) for flavour in flavours
-] + os.environ.get("BLOCK_LEFS", "").split()
+] + block_lefs
 
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
