@@ -1,5 +1,4 @@
 import os
-import sys
 
 import pya
 
@@ -11,9 +10,15 @@ flavours = ("L", "R", "SL")
 # block whose LEF it does not find becomes a dummy of no size, so that a mirrored block lands one width off
 # (top_signoff_1: tiles 8 and 10 in the wrong place in the GDS)
 block_lefs = [os.path.abspath(path) for path in os.environ.get("BLOCK_LEFS", "").split()]
+def fail(message):
+    # KLayout takes sys.exit for a normal end, with status 0; os._exit keeps the status
+    print("error: " + message, flush=True)
+    os._exit(1)
+
+
 for path in block_lefs:
     if not os.path.isfile(path):
-        sys.exit("error: block LEF %s does not exist" % path)
+        fail("block LEF %s does not exist" % path)
 
 # the platform's technology and layer map; LEF paths given whole, since the .lyt's count from the DEF's folder
 technology = pya.Technology()
@@ -54,7 +59,7 @@ for cell in stream.each_cell():
         print("error: cell %s is placed nowhere" % cell.name)
         errors += 1
 if errors:
-    sys.exit(1)
+    fail("%d cells without layout or placement" % errors)
 
 stream.write(os.environ["GDS"])
 print("%s: %d cells below %s" % (os.environ["GDS"], stream.cells() - 1, design))
