@@ -28,7 +28,7 @@ Clocks and resets
 
 ``clk`` is the lane's symbol clock divided by 48 (1.107 GHz), and ``pclk`` the APB clock (100 MHz). They are asynchronous, and every crossing inside the block is synchronized. Both resets are asynchronous at the pins and active low, and each may be asserted alone. After a core reset the block accepts samples only once the APB side has sent its control values and the first table is loaded, which takes a few ``pclk`` cycles and about 17 core cycles. Software can poll bit 0 of ``STATUS``.
 
-Port budgets count from the mean clock arrival at the port registers, as the constraints in ``flow/constraints`` set them: 360 ps for the samples, 450 ps for the LLRs (10 fF load), and 4.5 ns for APB. The insertion delay of ``clk`` from its pin to the port registers is reported for each corner by ``flow/clock_report.tcl``. Inside the routed tile it is 206 ps at SS, 150 ps at TT and 119 ps at FF from the tile's clock pin, as a mean over its registers (run ``tile_route_3``). The top's trunk clocks each tile's pin that much ahead of the top's own registers. On the placed top, with estimated parasitics, the mean arrival at every register region is 850 to 870 ps at SS (run ``top_cts_4``); the top has not been routed, so no figure for the routed top exists. The chip's clocks of the FFE and of the decoder must be balanced to that delay. The top builds its own trunk to the twelve tiles and the hub.
+Port budgets count from the mean clock arrival at the port registers, as the constraints in ``flow/constraints`` set them: 360 ps for the samples, 450 ps for the LLRs (10 fF load), and 4.5 ns for APB. The insertion delay of ``clk`` from its pin to the port registers is reported for each corner by ``flow/clock_report.tcl``. Inside the routed tile it is 221.7 ps at SS, 160.2 ps at TT and 127.2 ps at FF from the tile's clock pin, as a mean over its registers (run ``tile_route_5``). The top's trunk clocks each tile's pin that much ahead of the top's own registers. On the first routed top, built with the padded clock spine that the flow has since replaced, the mean insertion to the top's registers is 805.0 ps at SS, 618.2 ps at TT and 509.3 ps at FF, with 314.4 ps of skew at the port registers at SS (run ``top_route_6``), which is not yet a usable figure for the chip. With the present tree the taps' mean arrival is about 1,000 ps at SS on the placed top with estimated parasitics (run ``top_cts_10``); no routed figure exists for it. The chip's clocks of the FFE and of the decoder must be balanced to that delay. The top builds its own trunk to the twelve tiles and the hub.
 
 Power
 =====

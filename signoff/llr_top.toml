@@ -73,6 +73,16 @@ scheme = "reset"
 from = ["presetn"]
 reason = "APB reset pin, asserted asynchronously and released through the APB reset synchronizer"
 
+# scan outputs: a chain stitched by location can end on an APB register, whose output then drives scan_out,
+# which the functional constraints time against clk. Outside shift mode scan_out is undefined (integration
+# notes, Test), so these are no functional crossings. This entry comes before the qualified APB data, which
+# would otherwise take them.
+[[crossing]]
+scheme = "other"
+from = ["u_apb*"]
+to = ["scan_out"]
+reason = "scan_out is defined only in shift mode; in functional mode the last flip-flop of a chain drives it and its value is undefined (integration notes, Test)"
+
 # requests, pclk to clk
 [[crossing]]
 scheme = "synchroniser"
