@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS for setup (scan flip-flops, 5% OCV, 30 ps uncertainty) and at FF for hold, with ideal clocks before the clock tree. Area is the placed standard-cell area. Only the tile's routed trial has reached detailed routing; its DRC count is the router's own, and no DRC deck has been run.
+One row for each run that decided something. Timing is at SS for setup (scan flip-flops, 5% OCV, 30 ps uncertainty) and at FF for hold, with ideal clocks before the clock tree. Area is the placed standard-cell area. A DRC count is the detailed router's own unless the row names a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -756,4 +756,64 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 437
      - 24,744 (router, first iteration)
      -
+     - top_route.rst
+   * - ``top_place_19``
+     - top
+     - ``make top-place`` at 609252d: the gather stage's valid flags of the southern leg placed halfway along their trip
+     - -1.5
+     - -12
+     - -181.2 (FF, ideal clocks, before the tree)
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_cts_10``
+     - top
+     - trial: equal-length binary clock tree with repeaters every 60 um (adopted at bc2e171), on ``top_place_19``
+     - -73.5
+     - -6,299
+     - -117.3 (FF; core clock +4.3)
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_route_6``
+     - top
+     - detailed routing of ``top_route_5``'s global route, last iteration 8 (2 h 3 min, 12 threads), then the final stage and the GDS
+     - -449.7 (routed parasitics)
+     - -90,934
+     - -109.0 (FF)
+     - 437
+     - 137 (router)
+     - 137,545
+     - top_route.rst
+   * - ``top_cts_11``
+     - top
+     - ``make top-cts`` at bc2e171 on ``top_place_19`` (the tree of ``top_cts_10``, 4 threads)
+     - -73.5
+     - -6,303
+     - -117.3 (FF)
+     -
+     -
+     - 137,435
+     - top_route.rst
+   * - ``top_route_7``
+     - top
+     - ``make top-global-route`` on ``top_cts_11``: stopped by the stage's overflow limit of 1,000 units
+     -
+     -
+     -
+     - 1,028
+     -
+     -
+     - top_route.rst
+   * - ``top_signoff_2``
+     - top
+     - ``signoff run`` in full on ``top_route_6``'s final database and GDS: SIGNOFF FAIL (equiv, rtl, crossings, macros, electrical, slack, lvs, ir; see the record)
+     - -342.3
+     - -83,440
+     - -115.5 (FF)
+     - 437
+     - 16 LVS shorts
+     - 137,545
      - top_route.rst

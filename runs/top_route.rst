@@ -76,3 +76,92 @@ Detailed route, first iterations
 The two route stages were then run directly on ``top_cts_6`` (run ``top_route_5``, commit ba82742, 4 threads, detailed routing at 12 threads, the routed tile's views). The global-route stage took 55 minutes: pin access and ten rounds with 437 units of overflow again, and the slew repair. On the global route's parasitics it ended at setup -315.3 ps (TNS -73.4 ns) at SS, on the eastern tiles' first sample trip that the flow has since balanced, and hold -106.8 ps (TNS -64.1 ns) at FF; 85,421 cells, 18.6% SLVT. Detailed routing started at 16:57. Its first iteration took about 45 minutes on a machine that also ran a clock-tree build, and left 24,744 violations; the second was under way when this record was written, at about 20 minutes an iteration. It did not finish within the session, so the top has no routed database, GDS or sign-off run yet, and the stages after it (``final.tcl``, the GDS, the clock report and the picture) have not been run on a top.
 
 The clock-tree stage was also started through ``make top-cts`` on ``top_place_18`` in its own folder, with the flow as committed at d67f83d (distribution registers halfway, taps of 120 um, 4 threads), so that the next route can start from a database that ``make`` itself built; it had not finished when this record was written.
+
+The gather stage's valid flags halfway
+======================================
+
+``make top-place`` on commit 609252d in its own folder (run ``top_place_19``, 4 threads, the routed tile's views) places the gather stage's two valid flags of the southern leg, ``u_egress.hub_west_valid`` and ``hub_east_valid``, by script halfway along the trip from the farthest of their four collection registers to the output valid register, measured along the L (``flow/llr_top/place_pipeline.tcl``); they stand in the south strip at x 786.8 and 840.3 um. Under ideal clocks, on placement estimates:
+
+::
+
+    setup at SS  WNS -1.5 ps, TNS -11.6 ps
+    LLRs, gather to output, valid   +7.7 ps (1 endpoint)
+    every trip of the L met; the worst stage the hub to the tiles, +1.3 ps
+
+against WNS -131.3 ps on that one endpoint in ``top_place_18``. The flags' trip from the collection registers now runs about 680 um with its AND, and the trip on to the output register about 700 um.
+
+Equal-length clock tree
+=======================
+
+``flow/llr_top/cts.tcl`` with a new trunk, in a scratch copy of the flow on ``top_place_19``, 3 threads, 50 minutes (run ``top_cts_10``). From the root buffer at the ``clk`` pin, each leg of the L carries an equal-length binary tree: the root drives the centre of the leg, each node the centres of the two halves of its segment, down to leaves of at most 120 um, with a ``BUFx24`` repeater every 60 um. The west leg is 740.4 um and the east leg 817.2 um long, each with four levels and eight leaves: 63 tree buffers in all. Register regions and tile clock pins take their tap off the nearest leaf; a tile's tap is moved up the tree when its registers, through the tile's insertion delay, would be clocked later than the latest register region; the pads then balance the taps as before.
+
+Before the tree builder, on estimated parasitics at SS, the leaves' outputs arrived at 592.0 to 598.2 ps on the west leg and 620.9 to 624.5 ps on the east leg, about 38 ps a stage, against 807 ps at the far end of the padded spine. After the tree builder the taps' mean leaf arrivals were 697.1 to 972.4 ps; the latest is the hub's largest register region, whose tree below the tap has five levels, so no tile tap was later and none was moved up. Three rounds added 305 pads and brought the taps to 979.7 to 1,001.0 ps. After repair, on placement estimates:
+
+::
+
+    setup at SS  wns    -73.5 ps  tns    -6299.3 ps
+    hold at FF   wns   -117.3 ps  tns   -40119.0 ps
+    worst hold in the core clock  +4.3 ps
+    cells 84,579 (and 9,944 taps), 1,258 clock buffers, SLVT 18.0%
+
+Against ``top_cts_8`` (the padded spine with taps of 120 um, on ``top_place_18``, which differs from ``top_place_19`` only in the two flags), setup is -73.5 ps against -125.9 ps, TNS -6.3 ns against -11.9 ns, and the worst hold in the core clock +4.3 ps against -24.2 ps. The hold that fails is in ``pclk``, on the APB registers' scan inputs, where the locked hold uncertainty of ``pclk`` is 200 ps: hold repair found 3,366 failing endpoints, inserted 124 delay cells and stopped (``RSZ-0064``), as in every build before. The worst setup path runs from tile 0's ``map_data[4]`` to the hub's ``capture_map[4]``: 331 ps out of the tile and 636 ps of repeaters across the southern leg, launched at 812 ps and captured at 850 ps, with the 5% derates on about 800 ps of clock at each end that the two share only at the root. The tree is adopted in ``flow/llr_top/clock_trunk.tcl`` (commit bc2e171). The insertion of about 1,000 ps at SS is larger than the padded spine's 830 ps; the tree's own 600 ps and the hub's five-level region tree set it.
+
+The make-built clock tree with the padded spine on ``top_place_19`` (``top_cts_9``) was stopped in its setup repair to free the cores for this trial.
+
+Detailed route, bounded
+=======================
+
+The detailed-route stage was run again on ``top_route_5``'s global route (the chain of ``top_cts_6``, placed with the early views), with its last iteration set to 8 (``route_end_iter`` in ``flow/llr_top/settings.tcl``, commit 609252d), 12 threads (run ``top_route_6``). It took 2 hours 3 minutes; the router's violations after each iteration:
+
+::
+
+    iteration   0       1      2     3     4     5     6     7     8
+    violations  24,744  3,830  2,818  387  184   153   151   151   137
+    minutes     42      49     15    7     2     2     2     2     2
+
+The last three iterations gained 16 violations in 6 minutes. The 137 left are 41 shorts, 46 end-of-line keep-outs, 21 spacing, 15 end-of-line and 14 cut-spacing violations, 39 of them on M7 and 45 on M6 and its vias; where they lie against the global route's overflow was not examined. On the routed database's parasitics the stage report gave setup -449.7 ps at SS (TNS -90.9 ns) and hold -109.0 ps at FF (TNS -53.0 ns), 85,421 cells. The worst setup path is the clock-gating check of a copy of the core's copy gate that repair had cloned (``clone_1_u_control.u_copy_gate.u_icg``): its clock comes through a clone of its tap buffer that is driven straight from its branch buffer, without the 20 pads of the original, so it arrives about 500 ps early, while the enable comes from the core reset register through seven wire buffers. The repairs in the stages after the tree may not touch the clock network; that is to be checked in the flow before the next route.
+
+Final stage, GDS and sign-off
+=============================
+
+``flow/llr_top/final.tcl`` on ``top_route_6``'s routed database (fill in every threshold flavour, supplies, the check that every signal net has wires, the database, DEF, netlist and parasitics) and the GDS with the tile's ``9_swap.gds`` took about 6 minutes; the picture is ``runs/top_route_6.png`` (``flow/llr_top/image.tcl``, tiles drawn solid). The final stage and ``signoff run signoff/llr_top.toml --record -j 8`` after it were run three times; the first two attempts were stopped once a fault of the flow showed, which was then mended in the flow before the final stage was run again:
+
+- ``top_signoff_1``: the final stage stopped on unconnected supply pins of the chain-hop repeaters, which are marked do-not-touch from placement on, and ``global_connect`` skips such cells; the final stage now takes the mark off first. The gate-level simulation then could not read the final netlist, since the clock trunk had named each net after the buffer that drives it and Verilog keeps one name space for both (904 nets renamed); and the ``structure`` check found the trunk's root undriven, since the ``clk`` port sat on a net ``clk_pin``, to which the netlist writer gives an input port no assignment. The trunk now names its nets apart and leaves the port on its own net, and the final stage renames both kinds of net for databases built before. The same check listed six APB data bits as constant outputs and six as unread inputs; the interface description leaves them unused in every register, and the configuration lists them with that reason.
+- The second run traced LVS and found tiles 8 and 10, the mirrored ones, one tile width off in the GDS: the stream script passed the tile's LEF by a relative path, which KLayout's DEF reader takes from the DEF's folder, so it made the tile a dummy of no size. The script now passes whole paths and fails on a missing one; a KLayout script that called ``sys.exit`` had also ended with status 0, and failures now end it with status 1 (seen on a missing LEF and on a tile without its GDS). The ``rtl`` check found 28 registers unmatched behind unit 0's mantissa index registers, which synthesis folds into the read of the constant mantissa table; they are listed under ``[[retimed]]``.
+- ``top_signoff_2``, on the mended GDS (flow and configuration at commit 72ab671):
+
+::
+
+    PASS  lock, design, size, bench, structure, coverage, gatesim, grid, mutants, placement, parasitics, corners, power
+    FAIL  equiv        macros: the tiles' 48 scan_in pins differ from the synthesised netlist
+    FAIL  rtl          registers: 28 (table_word, inverse_pipe); macros: the tiles' 48 scan_in pins
+    FAIL  crossings    5 APB registers that end a scan chain, to scan_out
+    FAIL  macros       lef/llr_tile: 11 differences from the LEF that the layout was made with (obstructions M1-M5)
+    FAIL  electrical   slew: 67 pins over at SS, worst 1.94 ns on clone_1_clk_tap_15_0_gated/A; port_buffers: 10 ports
+    FAIL  slack        setup -342.3 ps at SS (1,115 endpoints), hold -115.5 ps at FF (1,291), APB outputs -82.5 / -90.6 ps
+    FAIL  lvs          16 shorts
+    FAIL  ir           VDD 4.40% at tile 8, VSS 6.30% at tile 5 (at most 2.5%)
+
+The crossings are APB registers that end a chain stitched by location and so drive ``scan_out``, which the functional constraints time against ``clk``. ``scan_out`` is undefined outside shift mode, and the configuration now lists these paths as scheme other, ahead of the qualified APB data that took them; ``signoff run --only crossings`` on the same top then passed 9 of 9. The tiles' scan inputs in ``equiv`` and ``rtl`` cannot be declared: ``[[inserted]]`` ports takes only the top's own ports, and a trial with ``u_tile_*/scan_in*`` stopped with "matches no port of the final netlist". They stand in ``signoff/pending`` as a ``tool:`` row, with the tiles' own equivalence checks (scan_en = 0) and the top's scan shift simulation as the stand-ins.
+
+The project's own checks on the same databases (``flow/signoff.sh``'s steps, run one by one):
+
+::
+
+    scan shift      PASS tile: 4 chains of 868 to 869 flops, 1,739 random bits each
+                    PASS top: 16 chains of 3,202 to 3,203 flops, 6,407 random bits each (Verilator)
+    SLVT share      PASS tile 28.0% of 53,667 cells; top 18.6% of 85,409 cells
+    utilization     PASS tile 58.1% at the floorplan
+    bench figures   PASS latency 19 cycles, throughput 48.000 symbols a cycle
+    clock targets   PASS tile 26.4 / 25.0 / 25.6 ps; FAIL top clk 314.4 / 250.1 / 212.6 ps, pclk 69.5 / 56.5 / 49.8 ps
+    flat, func SS   setup -589.0 ps (2,406 endpoints), hold -14.4 ps; through the tiles' pins setup -216.7, hold +4.9
+    flat, func FF   setup -143.5 ps, hold -109.0 ps (1,399 endpoints); through the tiles' pins setup -26.4, hold -30.0
+    flat, shift SS  setup -82.5 ps (17 endpoints), hold -14.5 ps; through the tiles' pins +4,202.0 / +4.9
+    flat, shift FF  setup +328.5 ps, hold -96.8 ps (610 endpoints); through the tiles' pins +4,341.7 / -30.0
+
+Flat timing finds a hold miss of 30.0 ps through the tiles' pins at FF that the Liberty views, timed as given, do not show; the tile's own hold margin of 0.4 ps leaves nothing for it.
+
+The make-built chain with the equal-length tree
+===============================================
+
+``make top-global-route`` with the flow at commit 8196302 on ``top_place_19`` rebuilt the clock tree (``top_cts_11``, 4 threads, 50 minutes) with the trial's result again (setup -73.5 ps, TNS -6.3 ns, hold -117.3 ps), and its global route (``top_route_7``) ended its ten rounds with 1,028 units of overflow, over the stage's limit of 1,000, so the stage stopped without a database. By place, 651 units lie in the eastern leg's west strip (x 776 to 879 um) and 351 over the eastern tiles and their channels; M3 holds 343, M5 330 and M7 247. The distribution registers halfway had already raised the overflow in that strip in ``top_place_17``. That strip is the next thing to mend before the top's detailed route.
