@@ -141,6 +141,7 @@ Final stage, GDS and sign-off
     FAIL  slack        setup -342.3 ps at SS (1,115 endpoints), hold -115.5 ps at FF (1,291), APB outputs -82.5 / -90.6 ps
     FAIL  lvs          16 shorts
     FAIL  ir           VDD 4.40% at tile 8, VSS 6.30% at tile 5 (at most 2.5%)
+    (drc         1,172 windows of the GDS; 511 done after an hour, still running when this was written)
 
 The crossings are APB registers that end a chain stitched by location and so drive ``scan_out``, which the functional constraints time against ``clk``. ``scan_out`` is undefined outside shift mode, and the configuration now lists these paths as scheme other, ahead of the qualified APB data that took them; ``signoff run --only crossings`` on the same top then passed 9 of 9. The tiles' scan inputs in ``equiv`` and ``rtl`` cannot be declared: ``[[inserted]]`` ports takes only the top's own ports, and a trial with ``u_tile_*/scan_in*`` stopped with "matches no port of the final netlist". They stand in ``signoff/pending`` as a ``tool:`` row, with the tiles' own equivalence checks (scan_en = 0) and the top's scan shift simulation as the stand-ins.
 

@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics and power checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 16 LVS shorts from 137 detailed-router violations, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (placed setup -1.5 ps, `top_place_19`) and builds an equal-length binary clock tree (setup -73.5 ps and core-clock hold met after the tree, against -125.9 ps and -24.2 ps, `top_cts_10`); on that make-built chain global routing leaves 1,028 units of overflow, over the stage's limit, which is what keeps `make signoff` from the top's GDS (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`; its `drc` check, the longest, had not finished when this was written), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics and power checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 16 LVS shorts from 137 detailed-router violations, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (placed setup -1.5 ps, `top_place_19`) and builds an equal-length binary clock tree (setup -73.5 ps and core-clock hold met after the tree, against -125.9 ps and -24.2 ps, `top_cts_10`); on that make-built chain global routing leaves 1,028 units of overflow, over the stage's limit, which is what keeps `make signoff` from the top's GDS (`runs/top_route.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
