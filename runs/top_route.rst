@@ -141,7 +141,11 @@ Final stage, GDS and sign-off
     FAIL  slack        setup -342.3 ps at SS (1,115 endpoints), hold -115.5 ps at FF (1,291), APB outputs -82.5 / -90.6 ps
     FAIL  lvs          16 shorts
     FAIL  ir           VDD 4.40% at tile 8, VSS 6.30% at tile 5 (at most 2.5%)
-    (drc         1,172 windows of the GDS; 511 done after an hour, still running when this was written)
+    FAIL  drc          31: 12 of M6.S.2, 8 of M7.S.2, 11 of V6.S.1-2-3 (1,172 windows, 7,117 s)
+    FAIL  routing      the router's violations, at the south-west corner of tile 8
+    FAIL  clocks       port skew of clk 104.7 ps at SS against 45.2 ps; one clock pin 62.6 ps of slew at TT
+    FAIL  constrained  clk to pclk: no bound on the scan paths into ten APB registers' scan inputs
+    PASS  sdc, levels, goals; SIGNOFF FAIL, 17 checks passed; power 355.85 mW
 
 The crossings are APB registers that end a chain stitched by location and so drive ``scan_out``, which the functional constraints time against ``clk``. ``scan_out`` is undefined outside shift mode, and the configuration now lists these paths as scheme other, ahead of the qualified APB data that took them; ``signoff run --only crossings`` on the same top then passed 9 of 9. The tiles' scan inputs in ``equiv`` and ``rtl`` cannot be declared: ``[[inserted]]`` ports takes only the top's own ports, and a trial with ``u_tile_*/scan_in*`` stopped with "matches no port of the final netlist". They stand in ``signoff/pending`` as a ``tool:`` row, with the tiles' own equivalence checks (scan_en = 0) and the top's scan shift simulation as the stand-ins.
 
@@ -166,3 +170,7 @@ The make-built chain with the equal-length tree
 ===============================================
 
 ``make top-global-route`` with the flow at commit 8196302 on ``top_place_19`` rebuilt the clock tree (``top_cts_11``, 4 threads, 50 minutes) with the trial's result again (setup -73.5 ps, TNS -6.3 ns, hold -117.3 ps), and its global route (``top_route_7``) ended its ten rounds with 1,028 units of overflow, over the stage's limit of 1,000, so the stage stopped without a database. By place, 651 units lie in the eastern leg's west strip (x 776 to 879 um) and 351 over the eastern tiles and their channels; M3 holds 343, M5 330 and M7 247. The distribution registers halfway had already raised the overflow in that strip in ``top_place_17``. That strip is the next thing to mend before the top's detailed route.
+
+Every DRC violation, every one of the routed database's own rule violations and every LVS short that the run names lies at the south-west corner of tile 8 (x 878.5 to 881 um, y 135.7 to 136.9 um), where the hub's registers meet the first eastern tile; the detailed router's last iterations could not clear that spot. The scan paths that the ``constrained`` check finds unbounded run from a lockup latch of the core clock into APB registers' scan inputs; they want a bound or a reasoned exception in the functional constraints.
+
+The global route of ``top_cts_11`` was repeated in a scratch folder at 6 threads and kept despite its overflow (``top_route_8``, 24 minutes): 1,035 units, of which 603 in the eastern leg's west strip (x below 879 um, above the hub), 300 over the eastern tiles and their channels, 118 in the hub and 14 in the southern leg. A congestion picture was asked of the GUI in the same session and came out empty, since its heat map was not populated.
