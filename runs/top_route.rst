@@ -142,7 +142,7 @@ Final stage, GDS and sign-off
     FAIL  lvs          16 shorts
     FAIL  ir           VDD 4.40% at tile 8, VSS 6.30% at tile 5 (at most 2.5%)
     FAIL  drc          31: 12 of M6.S.2, 8 of M7.S.2, 11 of V6.S.1-2-3 (1,172 windows, 7,117 s)
-    FAIL  routing      the router's violations, at the south-west corner of tile 8
+    FAIL  routing      138 rule violations, 137 at the south-west corner of tile 8
     FAIL  clocks       port skew of clk 104.7 ps at SS against 45.2 ps; one clock pin 62.6 ps of slew at TT
     FAIL  constrained  clk to pclk: no bound on the scan paths into ten APB registers' scan inputs
     PASS  sdc, levels, goals; SIGNOFF FAIL, 17 checks passed; power 355.85 mW
@@ -171,6 +171,6 @@ The make-built chain with the equal-length tree
 
 ``make top-global-route`` with the flow at commit 8196302 on ``top_place_19`` rebuilt the clock tree (``top_cts_11``, 4 threads, 50 minutes) with the trial's result again (setup -73.5 ps, TNS -6.3 ns, hold -117.3 ps), and its global route (``top_route_7``) ended its ten rounds with 1,028 units of overflow, over the stage's limit of 1,000, so the stage stopped without a database. By place, 651 units lie in the eastern leg's west strip (x 776 to 879 um) and 351 over the eastern tiles and their channels; M3 holds 343, M5 330 and M7 247. The distribution registers halfway had already raised the overflow in that strip in ``top_place_17``. That strip is the next thing to mend before the top's detailed route.
 
-Every DRC violation, every one of the routed database's own rule violations and every LVS short that the run names lies at the south-west corner of tile 8 (x 878.5 to 881 um, y 135.7 to 136.9 um), where the hub's registers meet the first eastern tile; the detailed router's last iterations could not clear that spot. The scan paths that the ``constrained`` check finds unbounded run from a lockup latch of the core clock into APB registers' scan inputs; they want a bound or a reasoned exception in the functional constraints.
+All 31 DRC violations and 137 of the 138 rule violations of the routed database lie at the south-west corner of tile 8 (x 877 to 883 um, y 135 to 138 um), where the hub's registers meet the first eastern tile; the other is at (859.3, 166.9) um in the eastern leg's west strip. The detailed router's last iterations could not clear that spot. Where the 16 LVS shorts lie was not examined. The scan paths that the ``constrained`` check finds unbounded run from a lockup latch of the core clock into APB registers' scan inputs; they want a bound or a reasoned exception in the functional constraints.
 
 The global route of ``top_cts_11`` was repeated in a scratch folder at 6 threads and kept despite its overflow (``top_route_8``, 24 minutes): 1,035 units, of which 603 in the eastern leg's west strip (x below 879 um, above the hub), 300 over the eastern tiles and their channels, 118 in the hub and 14 in the southern leg. A congestion picture was asked of the GUI in the same session and came out empty, since its heat map was not populated.

@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations and 16 LVS shorts at one corner of tile 8, where the detailed router left its 137 violations, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (placed setup -1.5 ps, `top_place_19`) and builds an equal-length binary clock tree (setup -73.5 ps and core-clock hold met after the tree, against -125.9 ps and -24.2 ps, `top_cts_10`); on that make-built chain global routing leaves 1,028 units of overflow, over the stage's limit, which is what keeps `make signoff` from the top's GDS (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (placed setup -1.5 ps, `top_place_19`) and builds an equal-length binary clock tree (setup -73.5 ps and core-clock hold met after the tree, against -125.9 ps and -24.2 ps, `top_cts_10`); on that make-built chain global routing leaves 1,028 units of overflow, over the stage's limit, which is what keeps `make signoff` from the top's GDS (`runs/top_route.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -41,7 +41,7 @@ Open, each with its figure in `signoff/pending`:
 
 - the top's global-route overflow on the present flow, 1,028 units, mostly in the eastern leg's west strip and over the eastern tiles (`top_route_7`), which stops `make top-global-route` and so `make signoff` before the top's detailed route;
 - the top's timing: after the equal-length tree setup -73.5 ps (TNS -6.3 ns) on placement estimates, the worst path from tile 0 across the southern leg into the hub with about 800 ps of clock at each end shared only at the root, and `pclk` hold -117.3 ps on the APB registers' scan inputs under the locked 200 ps hold uncertainty, where hold repair stops (`top_cts_10`, `top_cts_11`). The routed top of the padded spine misses setup by 342.3 ps and hold by 115.5 ps at sign-off, and by 589.0 ps and 109.0 ps in flat timing; through the tiles' pins by 216.7 ps at SS and 30.0 ps at FF, which the tile's 0.4 ps hold margin does not cover;
-- the routed top's layout: 137 detailed-router violations, 31 DRC violations and 16 LVS shorts, all at the south-west corner of tile 8, static IR drop of 4.40% on VDD and 6.30% on VSS against 2.5%, 67 pins over the slew limit (worst a clone of a clock tap buffer that repair made after the tree), 10 ports that meet logic with no buffer, and the early LEF of the tile in that database;
+- the routed top's layout: 137 detailed-router violations and 31 DRC violations, all but one at the south-west corner of tile 8, and 16 LVS shorts, static IR drop of 4.40% on VDD and 6.30% on VSS against 2.5%, 67 pins over the slew limit (worst a clone of a clock tap buffer that repair made after the tree), 10 ports that meet logic with no buffer, and the early LEF of the tile in that database;
 - skew at the routed top's port registers, 314.4 ps at SS against 30 ps, from the padded spine;
 - 28 registers that synthesis moved across the derivation's constant mantissa table, which the `rtl` check does not match (`[[retimed]]` lists them);
 - `equiv` and `rtl` on the tiles' 48 scan inputs, which the top's stitching rewires and which the command's `[[inserted]]` cannot name: a `tool:` row, with the tiles' own equivalence checks and the top's scan shift simulation standing in;
