@@ -119,7 +119,7 @@ The detailed-route stage was run again on ``top_route_5``'s global route (the ch
     violations  24,744  3,830  2,818  387  184   153   151   151   137
     minutes     42      49     15    7     2     2     2     2     2
 
-The last three iterations gained 16 violations in 6 minutes. The 137 left are 41 shorts, 46 end-of-line keep-outs, 21 spacing, 15 end-of-line and 14 cut-spacing violations, 39 of them on M7 and 45 on M6 and its vias; where they lie against the global route's overflow was not examined. On the routed database's parasitics the stage report gave setup -449.7 ps at SS (TNS -90.9 ns) and hold -109.0 ps at FF (TNS -53.0 ns), 85,421 cells. The worst setup path is the clock-gating check of a copy of the core's copy gate that repair had cloned (``clone_1_u_control.u_copy_gate.u_icg``): its clock comes through a clone of its tap buffer that is driven straight from its branch buffer, without the 20 pads of the original, so it arrives about 500 ps early, while the enable comes from the core reset register through seven wire buffers. The repairs in the stages after the tree may not touch the clock network; that is to be checked in the flow before the next route.
+The last three iterations gained 16 violations in 6 minutes. The 137 left are 41 shorts, 46 end-of-line keep-outs, 21 spacing, 15 end-of-line and 14 cut-spacing violations, 39 of them on M7 and 45 on M6 and its vias; where they lie against the global route's overflow was not examined. On the routed database's parasitics the stage report gave setup -449.7 ps at SS (TNS -90.9 ns) and hold -109.0 ps at FF (TNS -53.0 ns), 85,421 cells. The worst setup path is the clock-gating check of a copy of the core's copy gate that repair had cloned (``clone_1_u_control.u_copy_gate.u_icg``): its clock comes through a clone of a tap buffer (``clone_1_clk_tap_15_0_gated``) driven straight from its branch buffer, while the launching register's tap (``clk_tap_15_0``) comes through 21 pads, so the gate's clock arrives about 500 ps before the launching register's, and the enable comes from the core reset register through seven wire buffers. The repairs in the stages after the tree may not touch the clock network; that is to be checked in the flow before the next route.
 
 Final stage, GDS and sign-off
 =============================
@@ -171,6 +171,6 @@ The make-built chain with the equal-length tree
 
 ``make top-global-route`` with the flow at commit 8196302 on ``top_place_19`` rebuilt the clock tree (``top_cts_11``, 4 threads, 50 minutes) with the trial's result again (setup -73.5 ps, TNS -6.3 ns, hold -117.3 ps), and its global route (``top_route_7``) ended its ten rounds with 1,028 units of overflow, over the stage's limit of 1,000, so the stage stopped without a database. By place, 651 units lie in the eastern leg's west strip (x 776 to 879 um) and 351 over the eastern tiles and their channels; M3 holds 343, M5 330 and M7 247. The distribution registers halfway had already raised the overflow in that strip in ``top_place_17``. That strip is the next thing to mend before the top's detailed route.
 
-All 31 DRC violations and 137 of the 138 rule violations of the routed database lie at the south-west corner of tile 8 (x 877 to 883 um, y 135 to 138 um), where the hub's registers meet the first eastern tile; the other is at (859.3, 166.9) um in the eastern leg's west strip. The detailed router's last iterations could not clear that spot. Where the 16 LVS shorts lie was not examined. The scan paths that the ``constrained`` check finds unbounded run from a lockup latch of the core clock into APB registers' scan inputs; they want a bound or a reasoned exception in the functional constraints.
+All 31 DRC violations and 137 of the 138 rule violations of the routed database lie at the south-west corner of tile 8 (x 877 to 883 um, y 135 to 138 um), where the hub's registers meet the first eastern tile; the other is at (859.3, 166.9) um in the eastern leg's west strip. The detailed router's last iterations could not clear that spot. Where the 16 LVS shorts lie was not examined. The paths that the ``constrained`` check finds unbounded run from the core clock into APB registers' scan inputs, where scan chains pass between the two clocks (not traced further); they want a bound or a reasoned exception in the functional constraints.
 
 The global route of ``top_cts_11`` was repeated in a scratch folder at 6 threads and kept despite its overflow (``top_route_8``, 24 minutes): 1,035 units, of which 603 in the eastern leg's west strip (x below 879 um, above the hub), 300 over the eastern tiles and their channels, 118 in the hub and 14 in the southern leg. A congestion picture was asked of the GUI in the same session and came out empty, since its heat map was not populated.

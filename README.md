@@ -41,7 +41,7 @@ Open, each with its figure in `signoff/pending`:
 
 - the top's global-route overflow on the present flow, 1,028 units, mostly in the eastern leg's west strip and over the eastern tiles (`top_route_7`), which stops `make top-global-route` and so `make signoff` before the top's detailed route;
 - the top's timing: after the equal-length tree setup -73.5 ps (TNS -6.3 ns) on placement estimates, the worst path from tile 0 across the southern leg into the hub with about 800 ps of clock at each end shared only at the root, and `pclk` hold -117.3 ps on the APB registers' scan inputs under the locked 200 ps hold uncertainty, where hold repair stops (`top_cts_10`, `top_cts_11`). The routed top of the padded spine misses setup by 342.3 ps and hold by 115.5 ps at sign-off, and by 589.0 ps and 109.0 ps in flat timing; through the tiles' pins by 216.7 ps at SS and 30.0 ps at FF, which the tile's 0.4 ps hold margin does not cover;
-- the routed top's layout: 137 detailed-router violations and 31 DRC violations, all but one at the south-west corner of tile 8, and 16 LVS shorts, static IR drop of 4.40% on VDD and 6.30% on VSS against 2.5%, 67 pins over the slew limit (worst a clone of a clock tap buffer that repair made after the tree), 10 ports that meet logic with no buffer, and the early LEF of the tile in that database;
+- the routed top's layout: 137 detailed-router violations and 31 DRC violations, all but one at the south-west corner of tile 8, and 16 LVS shorts, static IR drop of 4.40% on VDD and 6.30% on VSS against 2.5%, 67 pins over the slew limit (worst a clone of a clock tap buffer that a repair step made), 10 ports that meet logic with no buffer, and the early LEF of the tile in that database;
 - skew at the routed top's port registers, 314.4 ps at SS against 30 ps, from the padded spine;
 - 28 registers that synthesis moved across the derivation's constant mantissa table, which the `rtl` check does not match (`[[retimed]]` lists them);
 - `equiv` and `rtl` on the tiles' 48 scan inputs, which the top's stitching rewires and which the command's `[[inserted]]` cannot name: a `tool:` row, with the tiles' own equivalence checks and the top's scan shift simulation standing in;
