@@ -174,3 +174,5 @@ The make-built chain with the equal-length tree
 All 31 DRC violations and 137 of the 138 rule violations of the routed database lie at the south-west corner of tile 8 (x 877 to 883 um, y 135 to 138 um), where the hub's registers meet the first eastern tile; the other is at (859.3, 166.9) um in the eastern leg's west strip. The detailed router's last iterations could not clear that spot. Where the 16 LVS shorts lie was not examined. The paths that the ``constrained`` check finds unbounded run from the core clock into APB registers' scan inputs, where scan chains pass between the two clocks (not traced further); they want a bound or a reasoned exception in the functional constraints.
 
 The global route of ``top_cts_11`` was repeated in a scratch folder at 6 threads and kept despite its overflow (``top_route_8``, 24 minutes): 1,035 units, of which 603 in the eastern leg's west strip (x below 879 um, above the hub), 300 over the eastern tiles and their channels, 118 in the hub and 14 in the southern leg. A congestion picture was asked of the GUI in the same session and came out empty, since its heat map was not populated.
+
+Read from that run's congestion report, the 477 overflowing global-route cells of the eastern leg's west strip carry, besides repair buffers' nets, mostly the statistics chain's buses into the hub: ``u_stats.east_sqerr`` (1,024 cell crossings), ``west_sqerr`` (950), ``east_sum`` (870), ``west_sum`` (696), ``east_count`` (481) and ``west_count`` (291), against 118 for the dividers and a few dozen for the clock. Those buses, not the sample trips, are what the strip has to make room for next.
