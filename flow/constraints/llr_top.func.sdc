@@ -62,14 +62,34 @@ set_false_path -setup -to [matching ports scan_out*]
 # latches sit where a chain passes between clk and pclk or between tile trees, which only shift times
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_false_path -setup -from $lockups
+  set_false_path -setup -from $lockups -to [get_clocks clk]
 }
 # a scan flop takes SI only with SE high (SDFHx*: QN = !(SE ? SI : D)), and every SE is scan_en, held
 # low here. The chain links between the tiles and the top's register groups run up to 1 mm and only the
-# shift clock times them; hold stays checked.
-set scan_inputs [get_pins -quiet */SI]
-if {[llength $scan_inputs]} {
-  set_false_path -setup -to $scan_inputs
+# shift clock times them; hold stays checked. The APB registers' scan inputs are kept apart: pclk to pclk
+# links are timed in the APB period, and the links from the core clock are bounded below.
+set apb_scan_inputs [dict create]
+foreach pin [get_pins -quiet -of_objects [all_registers -clock pclk -cells]] {
+  if {[regexp {/SI$} [get_full_name $pin]]} {
+    dict set apb_scan_inputs [get_full_name $pin] 1
+  }
+}
+set core_scan_inputs {}
+foreach pin [get_pins -quiet */SI] {
+  if {![dict exists $apb_scan_inputs [get_full_name $pin]]} {
+    lappend core_scan_inputs $pin
+  }
+}
+if {[llength $core_scan_inputs]} {
+  set_false_path -setup -to $core_scan_inputs
+}
+# where a chain passes from the core clock to pclk, through a lockup latch, the link crosses between the
+# clocks. With scan_en low it carries no data, and it is bounded by one APB period, what the capturing
+# register has for it in shift, rather than cut
+if {[dict size $apb_scan_inputs]} {
+  set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins [dict keys $apb_scan_inputs]]
+  # no hold check between unrelated clocks
+  set_false_path -hold -from [get_clocks clk] -to [get_pins [dict keys $apb_scan_inputs]]
 }
 # each tile's scan_in likewise reaches only SI pins inside the tile
 set_false_path -setup -to [matching pins u_tile_*/scan_in*]

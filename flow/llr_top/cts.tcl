@@ -51,11 +51,51 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# no gate cloning: setup repair cloned the clock-gate tap of region 7_0 and the copy command's clock gate
+# twice each (top_cts_11), and on the padded spine a clone of a tap drove 1.94 ns of slew at sign-off
+# (top_signoff_2). Marking the clock gates do-not-touch instead stopped repair_design, which could then not
+# buffer the nets into their enables (RSZ-3006 on u_control.copy_enable, top_cts_12).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 
 # hold at FF. The APB clock's hold uncertainty of 200 ps asks for about that much delay on each of its
 # paths, so the kit's delay cells are allowed here and the buffer limit is raised.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+
+# repair_timing stopped short of the APB clock's hold uncertainty (RSZ-0064 after 124 buffers, top_cts_11:
+# -117.3 ps at FF, every failing endpoint a scan input in pclk, the worst with three delay cells in
+# front of it already). Each scan input that is still short of the margin gets delay cells in front of it
+# alone, about 35 ps each at FF, in up to three rounds.
+proc pad_scan_hold {margin cell} {
+  set padded 0
+  for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach pin [get_pins -hierarchical */SI] {
+      set slack [get_property $pin slack_min]
+      if {$slack < $margin} {
+        lappend short [list $pin $slack]
+      }
+    }
+    puts [format "scan input hold, round %d: %d pins short of %.0f ps" $round [llength $short] $margin]
+    if {![llength $short]} break
+    foreach entry $short {
+      lassign $entry pin slack
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      for {set k 0} {$k < int(ceil(($margin - $slack) / 35.0))} {incr k} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+          -buffer_name scan_hold_$padded -net_name scan_hold_net_$padded
+        incr padded
+      }
+    }
+    estimate_parasitics -placement
+  }
+  return $padded
+}
+puts "scan input delay cells: [pad_scan_hold 10 HB4xp67_ASAP7_75t_R]"
+# with the scan inputs met, the hold repair runs once more for the rest, the APB outputs among them
+# (apb_pslverr -88.2 ps at FF after the padding, on top_cts_11)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement

@@ -334,6 +334,56 @@ foreach {name tiles} {u_egress.hub_west_valid {0 2 4 6} u_egress.hub_east_valid 
 # for the prefix logic between them
 place_block [stage_flops resolve] $leg_middle [dbu [expr {$hub_height / 2}]] 6 resolve
 
+# the eastern chain segment's output. Tile 8's stat_out pins face the west strip along the tile's whole
+# western edge, and their 640 wires run down the strip into the hub, where the statistics hub adds them to
+# the western segment's output from tile 7's eastern edge. Left to global placement, the adders stood
+# between the two tiles' pins, about 590 of the hub's cells in the strip up to y = 240 um, and drew the
+# western segment's wires up the strip and their sums back down into the hub: 603 units of the global
+# route's overflow lay in that strip (top_route_8). A buffer on each wire at the strip's foot, in the
+# hub's north-west corner, holds the adders in the hub, so that the strip carries the 640 wires of its
+# track budget and no more. The buffers stand in a grid of 16 columns, one in every second row, the
+# wires from the highest pins in the highest rows, and are kept through repair like the hop repeaters.
+set chain_cell BUFx2_ASAP7_75t_L
+set chain_nets {}
+foreach iterm [[$block findInst u_tile_8] getITerms] {
+  if {![string match stat_out_* [[$iterm getMTerm] getName]]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "place_pipeline: tile 8's [[$iterm getMTerm] getName] is not connected"
+  }
+  set box [$iterm getBBox]
+  lappend chain_nets [list [expr {([$box yMin] + [$box yMax]) / 2}] [$net getName] [[$iterm getMTerm] getName]]
+}
+if {[llength $chain_nets] != 640} {
+  error "place_pipeline: tile 8 has [llength $chain_nets] connected stat_out pins, not 640"
+}
+set chain_columns 16
+set chain_west [expr {$leg_west + [dbu 1.5]}]
+set chain_east [expr {[dbu $east_tile_x] - $halo - [dbu 1.0]}]
+set chain_pitch [expr {($chain_east - $chain_west) / ($chain_columns - 1)}]
+set chain_top [expr {[dbu $hub_height] - $row_dbu}]
+set index 0
+foreach entry [lsort -integer -decreasing -index 0 $chain_nets] {
+  set net [sta::find_net [lindex $entry 1]]
+  set x [expr {$chain_west + ($index % $chain_columns) * $chain_pitch}]
+  set y [expr {$chain_top - 2 * ($index / $chain_columns) * $row_dbu}]
+  insert_buffer -buffer_cell $chain_cell -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name chain_east_$index -net_name chain_east_net_$index
+  # insert_buffer makes the name unique with a suffix; the buffer is the one on the tile pin's net
+  set inst ""
+  foreach iterm [[[[$block findInst u_tile_8] findITerm [lindex $entry 2]] getNet] getITerms] {
+    if {[string match chain_east_${index}* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq ""} {
+    error "place_pipeline: no buffer chain_east_$index on the net of tile 8's [lindex $entry 2] after insert_buffer"
+  }
+  place_flop $inst $x [expr {$y + $row_dbu / 2}] 1 "chain east"
+  $inst setDoNotTouch 1
+  incr index
+}
+
 # slot map
 set stream [open $build/slots.tsv w]
 puts $stream "instance\tx_um\ty_um\torientation"
