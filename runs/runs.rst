@@ -817,3 +817,43 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 16 LVS shorts
      - 137,545
      - top_route.rst
+   * - ``top_place_20``
+     - top
+     - ``make top-place`` at 134ab18: a buffer on each of tile 8's 640 chain outputs at the west strip's foot, in the hub's north-west corner; the scan links from the core clock into the APB registers bounded instead of cut
+     - -39.5
+     - -235
+     - -186.8 (FF, ideal clocks, before the tree)
+     -
+     -
+     - 11,266 (the top's own cells)
+     - top_route.rst
+   * - ``top_route_global_14``
+     - top
+     - global route of ``top_place_20`` (``flow/llr_top/congestion.tcl``, in ``make top-place``, 4 threads)
+     -
+     -
+     -
+     - 397
+     -
+     -
+     - top_route.rst
+   * - ``top_cts_12``
+     - top
+     - ``make top-cts`` on ``top_place_20`` with the clock gates and tree buffers marked do-not-touch: stopped by repair_design (RSZ-3006), no database
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst
+   * - ``top_cts_13``
+     - top
+     - ``make top-cts`` at 134ab18 on ``top_place_20``: setup repair without gate cloning, delay cells in front of each scan input short of hold (1,982 cells, 4 threads, 21 minutes)
+     - -72.2
+     - -9,093
+     - -53.8 (FF)
+     -
+     -
+     - 137,665
+     - top_route.rst

@@ -176,3 +176,34 @@ All 31 DRC violations and 137 of the 138 rule violations of the routed database 
 The global route of ``top_cts_11`` was repeated in a scratch folder at 6 threads and kept despite its overflow (``top_route_8``, 24 minutes): 1,035 units, of which 603 in the eastern leg's west strip (x below 879 um, above the hub), 300 over the eastern tiles and their channels, 118 in the hub and 14 in the southern leg. A congestion picture was asked of the GUI in the same session and came out empty, since its heat map was not populated.
 
 Read from that run's congestion report, the 477 overflowing global-route cells of the eastern leg's west strip carry, besides repair buffers' nets, mostly the statistics chain's buses into the hub: ``u_stats.east_sqerr`` (1,024 cell crossings), ``west_sqerr`` (950), ``east_sum`` (870), ``west_sum`` (696), ``east_count`` (481) and ``west_count`` (291), against 118 for the dividers and a few dozen for the clock. Those buses, not the sample trips, are what the strip has to make room for next.
+
+The eastern chain segment's buffers at the strip's foot
+========================================================
+
+Tile 8's ``stat_out`` pins lie along the whole western edge of the tile, facing the eastern leg's west strip, and tile 7's along its eastern edge facing the hub; the statistics hub adds the two segments' outputs bin by bin (``top_stats``, ``seg_*``). Left to global placement, those adders and their registers stood between the two tiles' pins: in the database of ``top_cts_11``, 421 of the hub's cells stood in the strip above y = 160 um, so the western segment's wires ran up the strip and the sums came back down, on top of the 640 wires of the eastern segment that the strip is budgeted for. ``flow/llr_top/place_pipeline.tcl`` now inserts a buffer (``chain_east_*``, ``BUFx2``) on each of tile 8's 640 chain outputs and fixes it in the hub's north-west corner, 16 columns at x 860.6 to 876.9 um, one in every second row at y 110.4 to 131.5 um, the wires from the highest pins in the highest rows; the buffers are in the slot map and kept through repair. The adders then stay in the hub.
+
+``make top-place`` at 134ab18 (run ``top_place_20``, 4 threads): no cell of the statistics hub stands in the strip above y = 160 um. Under ideal clocks on placement estimates setup is -39.5 ps with TNS -235 ps, the worst path being the bounded crossing from the APB command code into a bin's update loop; the trips are all met. The global route of this placement (``top_route_global_14``, ``flow/llr_top/congestion.tcl``) left 397 units of overflow, 159 in the west strip, 110 over the tiles and 72 in the hub, against 604 units and 299 in the west strip for ``top_place_17``.
+
+The same commit changes three more things, each from a finding of ``top_signoff_2`` or ``top_cts_11``:
+
+- The functional constraints no longer cut the scan links from the core clock into the APB registers' scan inputs, which the ``constrained`` check found unbounded. The APB registers' scan inputs are set apart from the others: a link between two APB registers is timed in the APB period, and a link from the core clock, through a lockup latch, is bounded by one APB period with ``set_max_delay -ignore_clock_latency`` and has no hold check, as between unrelated clocks. The lockup latches' setup cut now reaches only the core clock. With ``scan_en`` low those links carry no data.
+- Setup repair runs without gate cloning: in ``top_cts_11`` it had cloned the clock-gate tap buffer of region 7_0 and the copy command's clock gate twice each, and on the padded spine a clone of a tap had driven 1.94 ns of slew at sign-off. A first attempt marked the clock gates and every buffer on a clock net do-not-touch (``top_cts_12``); ``repair_design`` then stopped, since it could no longer buffer the net into a clock gate's enable (``RSZ-3006`` on ``u_control.copy_enable``).
+- Hold repair stopped in ``top_cts_11`` with 124 buffers (``RSZ-0064``) at -117.3 ps, every failing endpoint a scan input in pclk, whose locked hold uncertainty is 200 ps. After ``repair_timing -hold``, each scan input still short of 10 ps gets delay cells (``HB4xp67``, about 35 ps each at FF) in front of it alone, with ``insert_buffer -load_pins``; a second hold repair then takes the rest.
+
+``make top-cts`` at 134ab18 (run ``top_cts_13``, 4 threads, 21 minutes): the taps' mean leaf arrivals after padding 938.3 to 956.5 ps at SS. Hold repair inserted 220 buffers and stopped again; the scan-input padding found 876 pins short and cleared them in one round with 1,982 delay cells; the second hold repair resized 25 cells. On placement estimates with propagated clocks:
+
+::
+
+    setup at SS  WNS -72.2 ps   TNS -9,093 ps
+    hold at FF   WNS -53.8 ps   TNS -90.5 ps   (14 endpoints: apb_pslverr and APB read data outputs)
+    cells        86,377 (and 9,944 taps), 1,334 clock buffers, SLVT 17.3%
+
+    samples, input to distribution      +40.3 ps
+    samples, distribution to feed       -44.7 ps     7 of   396 endpoints
+    LLRs, collection to gather          -34.7 ps    43 of   580
+    tiles to the hub                    -65.3 ps    72 of   796
+    hub to the tiles                    -56.2 ps     6 of 1,968
+
+The hold misses left are the APB outputs against their zero minimum output delay under the 200 ps hold uncertainty; the setup misses are on the trips across the L, as in ``top_cts_11``.
+
+``make top-global-route`` on ``top_cts_13`` (run ``top_route_9``, 4 threads): ten rounds in about 30 minutes with 517 units of overflow (M3 160, M5 153, M7 71, M6 54, M2 44, M4 35), under the stage's limit of 1,000, against 1,028 in ``top_route_7``. Read from its congestion report by place: 219 units in the west strip (583 in ``top_route_7``), 70 at tile 8's western edge, 77 in the hub, 45 over the eastern tiles, 55 in the eastern channels and 49 in the southern leg.

@@ -41,12 +41,17 @@ set top_supply_layer M9
 set tile_signal_layer M5
 set tile_supply_layer M5
 
-# power grid
+# power grid. With M6 and M7 at 0.288 um every 10.8 um and M8 and M9 at 1.6 um every 25 um, the top's
+# static drop was 4.40% on VDD and 6.30% on VSS at the tiles, against 2.5% (top_signoff_2). A scratch drop
+# analysis of the floorplan with each tile at 23.44 mW (runs/top_power_grid.rst) put the mesh and the
+# joints to the tiles' M5 pins first: M8 and M9 carry no signals and take straps of 2.0 um, the kit's
+# widest, every 6.25 um; M6, which runs only over the tiles, takes 0.864 um every 5.4 um; M7, which also
+# runs through the strips, 0.576 um every 10.8 um.
 set rail_width 0.018
-set strap(M6) {width 0.288 pitch 10.8 offset 2.7}
-set strap(M7) {width 0.288 pitch 10.8 offset 2.7}
-set strap(M8) {width 1.6 pitch 25.0 offset 6.0}
-set strap(M9) {width 1.6 pitch 25.0 offset 6.0}
+set strap(M6) {width 0.864 pitch 5.4 offset 2.7}
+set strap(M7) {width 0.576 pitch 10.8 offset 2.7}
+set strap(M8) {width 2.0 pitch 6.25 offset 1.5}
+set strap(M9) {width 2.0 pitch 6.25 offset 1.5}
 set bump_pitch 50.0
 set bump_size 16.0
 
