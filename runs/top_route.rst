@@ -207,3 +207,5 @@ The same commit changes three more things, each from a finding of ``top_signoff_
 The hold misses left are the APB outputs against their zero minimum output delay under the 200 ps hold uncertainty; the setup misses are on the trips across the L, as in ``top_cts_11``.
 
 ``make top-global-route`` on ``top_cts_13`` (run ``top_route_9``, 4 threads): ten rounds in about 30 minutes with 517 units of overflow (M3 160, M5 153, M7 71, M6 54, M2 44, M4 35), under the stage's limit of 1,000, against 1,028 in ``top_route_7``. Read from its congestion report by place: 219 units in the west strip (583 in ``top_route_7``), 70 at tile 8's western edge, 77 in the hub, 45 over the eastern tiles, 55 in the eastern channels and 49 in the southern leg.
+
+On the global route's parasitics, after the stage's slew repair, setup is -307.1 ps (TNS -34.0 ns) and hold -49.3 ps. The worst paths run from the hub's entry valid register (``u_resolve.entry_valid``) to tiles 0 and 1, about 880 um along the south strip in one cycle: after the clock tree the trips from the hub to the tiles stood at -56.2 ps on placement estimates. Read from the global route's guides, seven of the nine repeater stages of that trip, each about 110 um long, run 76 to 119 um of their length on M2, the most resistive of the signal layers, and their stages take 58 to 132 ps at SS. The trips across the L want their long wires kept to M4 and above (a layer range or a rule for those nets) before their timing on routed parasitics can hold; that has not been done.
