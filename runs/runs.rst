@@ -857,3 +857,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      - 137,665
      - top_route.rst
+   * - ``top_route_9``
+     - top
+     - ``make top-global-route`` on ``top_cts_13``: ten rounds, then the slew repair on the global route's parasitics (4 threads)
+     - -307.1
+     - -34,045
+     - -49.3 (FF)
+     - 517
+     -
+     - 137,743
+     - top_route.rst
+   * - ``top_route_10``
+     - top
+     - ``make top-route`` on ``top_route_9``: detailed route, nine iterations at 12 threads, extracted parasitics
+     - -333.9
+     - -64,409
+     - -86.8 (FF)
+     - 517
+     - 60
+     - 137,743
+     - top_route.rst

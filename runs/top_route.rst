@@ -209,3 +209,13 @@ The hold misses left are the APB outputs against their zero minimum output delay
 ``make top-global-route`` on ``top_cts_13`` (run ``top_route_9``, 4 threads): ten rounds in about 30 minutes with 517 units of overflow (M3 160, M5 153, M7 71, M6 54, M2 44, M4 35), under the stage's limit of 1,000, against 1,028 in ``top_route_7``. Read from its congestion report by place: 219 units in the west strip (583 in ``top_route_7``), 70 at tile 8's western edge, 77 in the hub, 45 over the eastern tiles, 55 in the eastern channels and 49 in the southern leg.
 
 On the global route's parasitics, after the stage's slew repair, setup is -307.1 ps (TNS -34.0 ns) and hold -49.3 ps. The worst paths run from the hub's entry valid register (``u_resolve.entry_valid``) to tiles 0 and 1, about 880 um along the south strip in one cycle: after the clock tree the trips from the hub to the tiles stood at -56.2 ps on placement estimates. Read from the global route's guides, seven of the nine repeater stages of that trip, each about 110 um long, run 76 to 119 um of their length on M2, the most resistive of the signal layers, and their stages take 58 to 132 ps at SS. The trips across the L want their long wires kept to M4 and above (a layer range or a rule for those nets) before their timing on routed parasitics can hold; that has not been done.
+
+``make top-route`` on ``top_route_9`` (run ``top_route_10``, detailed routing at 12 threads, 1 hour 46 minutes, the machine also running the scratch drop analyses of ``runs/top_power_grid.rst`` for part of it): the router's violations after each of its nine iterations were 24,642, 3,560, 2,611, 218, 111, 74, 64, 64 and 60, against 137 left on the padded spine's chain (``top_route_6``). Of the 60, 58 lie at the south-west corner of tile 8 (x 879 to 884 um, y 136 to 138 um), the spot where the earlier route also left its violations: shorts on M2 to M7 and end-of-line keep-outs, where the hub's channel below tile 8 meets the west strip and the tile's lowest chain-output pins start about 1 um above its corner. The other two are at (859, 165) and (68, 8) um. On the extracted parasitics:
+
+::
+
+    setup at SS  WNS -333.9 ps   TNS -64,409 ps
+    hold at FF   WNS  -86.8 ps   TNS -28,532 ps
+    cells        86,724 (and 9,944 taps), 1,334 clock buffers, SLVT 17.2%
+
+The worst setup paths are the second sample trip of tile 11, from its distribution registers in the south strip to its feed registers about 450 um north (-333.9 ps), and the LLR trip of tile 0 from its collection registers to the gather registers in the hub (-258.5 ps). The worst hold paths run from ``sample_valid`` to the input valid registers (-86.8 ps) and from the APB address to the APB read data outputs (-56.4 ps). Neither setup nor hold has been repaired on routed parasitics.

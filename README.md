@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (placed setup -1.5 ps, `top_place_19`) and builds an equal-length binary clock tree (setup -73.5 ps and core-clock hold met after the tree, against -125.9 ps and -24.2 ps, `top_cts_10`); on that make-built chain global routing leaves 1,028 units of overflow, over the stage's limit, which is what keeps `make signoff` from the top's GDS (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The top has been taken to a GDS once and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (`top_place_19`), builds an equal-length binary clock tree (`top_cts_10`), keeps the statistics hub's segment adders out of the eastern leg's west strip with a buffer on each of tile 8's chain outputs at the strip's foot, pads the APB registers' scan inputs for hold, no longer clones gates in setup repair, and bounds the scan links from the core clock into the APB registers. On that make-built chain global routing leaves 517 units of overflow, under the stage's limit (`top_route_9`, against 1,028 in `top_route_7`), and the top's detailed route runs from it; its setup on the global route's parasitics is -307.1 ps, on trips across the southern leg whose repeater stages run mostly on M2. The top's power grid has been resized for the tiles' current from a scratch drop analysis (`runs/top_power_grid.rst`); no top has yet been built with it (`runs/top_route.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -12,19 +12,19 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off after the ECO and threshold swaps; top on the present flow: WNS -1.5 ps placed (ideal clocks), -73.5 ps with TNS -6.3 ns after the equal-length clock tree (flow report, estimated parasitics); the routed top of the former padded spine: -342.3 ps at sign-off, -589.0 ps flat across the hierarchy | `tile_signoff_10` (tile built at 1a2d2cb), `top_place_19` (609252d), `top_cts_11` (bc2e171), `top_signoff_2`, flat timing on `top_route_6` |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps at sign-off; top after the equal-length tree: core clock +4.3 ps, `pclk` -117.3 ps at FF on the APB registers' scan inputs, where the hold uncertainty of `pclk` is 200 ps; the routed top of the padded spine: -115.5 ps at FF at sign-off, -30.0 ps through the tiles' pins in flat timing | `tile_signoff_10`, `top_cts_11`, `top_signoff_2` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off after the ECO and threshold swaps; top, make-built chain: -39.5 ps placed (ideal clocks), -72.2 ps after the clock tree (estimated parasitics), -307.1 ps on the global route's parasitics, -333.9 ps routed (extracted parasitics, flow report), not repaired after the tree; the routed top of the former padded spine: -342.3 ps at sign-off, -589.0 ps flat across the hierarchy | `tile_signoff_10` (tile built at 1a2d2cb), `top_place_20`, `top_cts_13`, `top_route_9`, `top_route_10` (134ab18), `top_signoff_2`, flat timing on `top_route_6` |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps at sign-off; top, make-built chain: -53.8 ps at FF after the clock tree, on the APB outputs, with the APB registers' scan inputs padded; -86.8 ps routed, from `sample_valid` to the input valid registers; the routed top of the padded spine: -115.5 ps at FF at sign-off, -30.0 ps through the tiles' pins in flat timing | `tile_signoff_10`, `top_cts_13`, `top_route_10`, `top_signoff_2` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, 6946499 |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, 6946499 |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 28.0% of 53,667 cells; top 18.6% of 85,409 cells (final databases, `tests/targets/vt_share.tcl`) | `tile_route_5`, `top_route_6` |
+| SLVT share | at most 32% at each level | tile 28.0% of 53,667 cells; top 17.2% of 86,712 cells (final databases, `tests/targets/vt_share.tcl`) | `tile_route_5`, `top_route_10` |
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_5` |
 | channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_15` |
 | strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_15` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 4.40% on VDD and 6.30% on VSS | `tile_signoff_10`, `top_signoff_2` |
-| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; insertion 221.7 ps at SS (mean); top of the padded spine, routed: 314.4 ps SS, 250.1 ps TT, 212.6 ps FF, insertion 805.0 ps at SS (mean); `pclk` 69.5 ps at SS | `tile_route_5`, `top_route_6` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
-| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top routed on M2-M7, 137 router violations after 9 iterations, 31 DRC violations in the GDS | `tile_route_5`, `top_route_6`, `top_signoff_2` |
-| top global-route overflow | none before detailed routing | 1,028 units on the make-built chain with the equal-length tree (651 in the eastern leg's west strip, 351 over the eastern tiles); 437 on the chain that was routed; 387 after placement before the distribution registers moved (3,602 with the hop repeaters in the wrong strip, 31,203 before the beats and the hop repeaters) | `top_route_7`, `top_route_5`, `top_route_global_13`, `top_route_global_11`, `top_route_global_8` |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 4.40% on VDD and 6.30% on VSS with the former grid; the grid is resized from a scratch estimate (12.9 and 7.7 mV at the tiles, `runs/top_power_grid.rst`), not yet built or checked | `tile_signoff_10`, `top_signoff_2`, `top_grid_h` |
+| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; insertion 221.7 ps at SS (mean); top, make-built chain routed: 315.7 ps SS, 245.4 ps TT, 202.2 ps FF, insertion 910.8 ps at SS (mean), port registers up to 181.8 ps off the mean; `pclk` 68.4 ps at SS | `tile_route_5`, `top_route_10` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
+| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top routed on M2-M7, 60 router violations after 9 iterations, 58 of them at tile 8's south-west corner | `tile_route_5`, `top_route_10` |
+| top global-route overflow | none before detailed routing | 517 units on the make-built chain with the eastern chain segment's buffers at the strip's foot (219 in the west strip); 1,028 before them; 397 at placement (387 before the distribution registers moved, 3,602 with the hop repeaters in the wrong strip, 31,203 before the beats and the hop repeaters) | `top_route_9`, `top_route_7`, `top_route_global_14`, `top_route_global_13`, `top_route_global_11`, `top_route_global_8` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 55,706 | synthesis, 75338d3 |
 | tile power at TT | | 23.44 mW on the bench's workload | `tile_signoff_10` |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks pass; top: SIGNOFF FAIL, see the open items | `tile_signoff_10`, `top_signoff_2` |
@@ -39,10 +39,11 @@ The first pass found and mended five faults of the flow that only a routed top s
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's global-route overflow on the present flow, 1,028 units, mostly in the eastern leg's west strip and over the eastern tiles (`top_route_7`), which stops `make top-global-route` and so `make signoff` before the top's detailed route;
-- the top's timing: after the equal-length tree setup -73.5 ps (TNS -6.3 ns) on placement estimates, the worst path from tile 0 across the southern leg into the hub with about 800 ps of clock at each end shared only at the root, and `pclk` hold -117.3 ps on the APB registers' scan inputs under the locked 200 ps hold uncertainty, where hold repair stops (`top_cts_10`, `top_cts_11`). The routed top of the padded spine misses setup by 342.3 ps and hold by 115.5 ps at sign-off, and by 589.0 ps and 109.0 ps in flat timing; through the tiles' pins by 216.7 ps at SS and 30.0 ps at FF, which the tile's 0.4 ps hold margin does not cover;
-- the routed top's layout: 137 detailed-router violations and 31 DRC violations, all but one at the south-west corner of tile 8, and 16 LVS shorts, static IR drop of 4.40% on VDD and 6.30% on VSS against 2.5%, 67 pins over the slew limit (worst a clone of a clock tap buffer that a repair step made), 10 ports that meet logic with no buffer, and the early LEF of the tile in that database;
-- skew at the routed top's port registers, 314.4 ps at SS against 30 ps, from the padded spine;
+- the top's global-route overflow, 517 units on the make-built chain (`top_route_9`), which the detailed router resolved to 60 violations, 58 of them at tile 8's south-west corner, where the earlier route also left its violations (`top_route_10`);
+- the top's timing, not yet repaired on routed parasitics: routed setup -333.9 ps (TNS -64.4 ns) on the eastern tiles' second sample trip and the western tiles' LLR trips, whose long repeater stages the global route put mostly on M2, and hold -86.8 ps from `sample_valid` to the input valid registers and on the APB read data (`top_route_10`); the routed top of the padded spine missed by 342.3 ps and 115.5 ps at sign-off and by 30.0 ps of hold through the tiles' pins in flat timing, which the tile's 0.4 ps hold margin does not cover;
+- skew at the top's port registers, 315.7 ps at SS against 30 ps on the make-built chain: the equal-length tree brings the taps' mean arrivals within 20 ps, but the registers below the taps and behind the clock gates spread from 699 to 1,048 ps (`top_route_10`);
+- the top's static IR drop, 4.40% and 6.30% against 2.5% with the former grid; the grid is resized from a scratch estimate and awaits a build and the `ir` check (`runs/top_power_grid.rst`);
+- the routed top of the padded spine's other misses at sign-off (`top_signoff_2`): 31 DRC violations and 16 LVS shorts at the same corner of tile 8, 67 pins over the slew limit (worst a clone of a clock tap buffer, which setup repair no longer makes), 10 ports that meet logic with no buffer, the early LEF of the tile in that database, and the unbounded scan links into the APB registers, which the constraints now bound;
 - 28 registers that synthesis moved across the derivation's constant mantissa table, which the `rtl` check does not match (`[[retimed]]` lists them);
 - `equiv` and `rtl` on the tiles' 48 scan inputs, which the top's stitching rewires and which the command's `[[inserted]]` cannot name: a `tool:` row, with the tiles' own equivalence checks and the top's scan shift simulation standing in;
 - the tile's own build, which still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree; the ECO after routing mends both (`runs/tile_beats.rst`);
@@ -53,7 +54,7 @@ Open, each with its figure in `signoff/pending`:
 
 The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit 4791e3d, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 15 minutes on a machine busy with the top's sign-off (about 17 minutes on an idle machine at e2f982b).
 
-`make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. At present `make signoff` stops at the top's global route, whose overflow is over the stage's limit (`top_route_7`); the top's final database of `top_signoff_2` was built by running the stages' scripts directly (`runs/top_route.rst`). Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make tile-swap`, `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
+`make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. The top's stages ran through `make` from placement to the final database and GDS at commit 134ab18 (`top_place_20` to `top_route_10`, with the former power grid); with the resized grid committed since, `make` rebuilds the top from its floorplan. The top's final database of `top_signoff_2` was built by running the stages' scripts directly (`runs/top_route.rst`). Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make tile-swap`, `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
 Tools that the project needs, as installed on the build machine: `signoff` (the sign-off command, which judges the design and is the only measure of sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
