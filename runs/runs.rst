@@ -877,3 +877,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 60
      - 137,743
      - top_route.rst
+   * - ``top_route_11``
+     - top
+     - trial: the global-route stage with ``-resistance_aware`` on ``top_cts_13`` (adopted after 2459a1e), 4 threads
+     - -237.7
+     - -22,188
+     - -49.3 (FF)
+     - 515
+     -
+     -
+     - top_route.rst

@@ -219,3 +219,8 @@ On the global route's parasitics, after the stage's slew repair, setup is -307.1
     cells        86,724 (and 9,944 taps), 1,334 clock buffers, SLVT 17.2%
 
 The worst setup paths are the second sample trip of tile 11, from its distribution registers in the south strip to its feed registers about 450 um north (-333.9 ps), and the LLR trip of tile 0 from its collection registers to the gather registers in the hub (-258.5 ps). The worst hold paths run from ``sample_valid`` to the input valid registers (-86.8 ps) and from the APB address to the APB read data outputs (-56.4 ps). Neither setup nor hold has been repaired on routed parasitics.
+
+Resistance-aware global route
+=============================
+
+The global-route stage was repeated in a scratch copy of the flow at 134ab18 on the same clock-tree database (``top_cts_13``), with ``-resistance_aware`` added to ``global_route`` (run ``top_route_11``, 4 threads, about 50 minutes beside the detailed route and the sign-off run): 515 units of overflow against 517, and after the stage's slew repair, on the global route's parasitics, setup -237.7 ps with TNS -22.2 ns against -307.1 ps and -34.0 ns, hold -49.3 ps as before. The worst paths are the same trips from the hub to tiles 0 and 1 (entry valid -237.7 ps, table load -189.9 ps). The option is adopted in ``flow/llr_top/global_route.tcl``; the routed top of ``top_route_10`` was built without it.

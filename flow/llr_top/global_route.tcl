@@ -38,7 +38,11 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rules taken off $ndr_nets nets"
 pin_access
 set global_log $reports/route_global.log
-tee -file $global_log [list global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
+# The router assigns the critical nets' layers with their resistance in view: without it, seven of the nine
+# repeater stages of the hub's entry valid trip to tile 0, each about 110 um, ran mostly on M2, and setup
+# on this stage's parasitics was -307.1 ps with TNS -34.0 ns (top_route_9); with it, on the same clock-tree
+# database, -237.7 ps with TNS -22.2 ns, and 515 units of overflow against 517 (top_route_11, a trial).
+tee -file $global_log [list global_route -congestion_iterations 10 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $reports/route_congestion.rpt -verbose]
 set file [open $global_log r]
 set text [read $file]
