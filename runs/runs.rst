@@ -887,3 +887,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_route.rst
+   * - ``top_place_21``
+     - top
+     - ``make top-place`` at 951df52 with the power grid of ``top_grid_h`` (M7 0.576 um); the clock tree after it was stopped
+     - -39.5
+     - -235
+     - -186.8 (FF, ideal clocks, before the tree)
+     -
+     -
+     -
+     - top_power_grid.rst
+   * - ``top_route_global_15``
+     - top
+     - global route of ``top_place_21`` (``flow/llr_top/congestion.tcl``, 4 threads): the grid with M7 at 0.576 um is set aside
+     -
+     -
+     -
+     - 892
+     -
+     -
+     - top_power_grid.rst

@@ -21,7 +21,7 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_5` |
 | channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_15` |
 | strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_15` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 4.40% on VDD and 6.30% on VSS with the former grid; the grid is resized from a scratch estimate (12.9 and 7.7 mV at the tiles, `runs/top_power_grid.rst`), not yet built or checked | `tile_signoff_10`, `top_signoff_2`, `top_grid_h` |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 4.40% on VDD and 6.30% on VSS with the former grid; the grid is resized from a scratch estimate (14.1 and 9.9 mV at the tiles, about 2.3% on VDD once scaled to the check, `runs/top_power_grid.rst`), not yet built or checked | `tile_signoff_10`, `top_signoff_2`, `top_grid_f` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; insertion 221.7 ps at SS (mean); top, make-built chain routed: 315.7 ps SS, 245.4 ps TT, 202.2 ps FF, insertion 910.8 ps at SS (mean), port registers up to 181.8 ps off the mean; `pclk` 68.4 ps at SS | `tile_route_5`, `top_route_10` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top routed on M2-M7, 60 router violations after 9 iterations, 58 of them at tile 8's south-west corner | `tile_route_5`, `top_route_10` |
 | top global-route overflow | none before detailed routing | 517 units on the make-built chain with the eastern chain segment's buffers at the strip's foot (219 in the west strip); 1,028 before them; 397 at placement (387 before the distribution registers moved, 3,602 with the hop repeaters in the wrong strip, 31,203 before the beats and the hop repeaters) | `top_route_9`, `top_route_7`, `top_route_global_14`, `top_route_global_13`, `top_route_global_11`, `top_route_global_8` |
