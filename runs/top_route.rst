@@ -224,3 +224,29 @@ Resistance-aware global route
 =============================
 
 The global-route stage was repeated in a scratch copy of the flow at 134ab18 on the same clock-tree database (``top_cts_13``), with ``-resistance_aware`` added to ``global_route`` (run ``top_route_11``, 4 threads, about 50 minutes beside the detailed route and the sign-off run): 515 units of overflow against 517, and after the stage's slew repair, on the global route's parasitics, setup -237.7 ps with TNS -22.2 ns against -307.1 ps and -34.0 ns, hold -49.3 ps as before. The worst paths are the same trips from the hub to tiles 0 and 1 (entry valid -237.7 ps, table load -189.9 ps). The option is adopted in ``flow/llr_top/global_route.tcl``; the routed top of ``top_route_10`` was built without it.
+
+Sign-off of the make-built top
+==============================
+
+``make top-final`` at 134ab18 (run from a checkout of that commit, with the same build folder) wrote the final database, the GDS (with the tile's GDS streamed again), the picture (``runs/top_route_10.png``) and the clock report. ``signoff run signoff/llr_top.toml --record -j 8`` on it (run ``top_signoff_3``, from that checkout, where no lock folder lies beside the repository, so its lock check reported N/A) was under way when this record was written. Its checks so far:
+
+::
+
+    PASS  size, design, bench, structure, coverage, gatesim, mutants, grid, crossings (9 of 9), power,
+          parasitics, corners, placement
+    OPEN  equiv, rtl     the tiles' 48 rewired scan inputs (tool: row); rtl also the 28 registers of the
+                         mantissa table, as before
+    OPEN  lvs            15 shorts, four of the five named involving the eastern chain buffers' nets
+    FAIL  macros         only the pending row of the tile's early LEF, which no longer fails: row removed
+    OPEN  electrical     46 pins over the slew limit at SS (worst 498.6 ps), 12 ports with no buffer
+    OPEN  slack          setup -333.9 ps at SS (1,303 of 19,220 endpoints), hold -62.3 ps at FF, minimum
+                         pulse width -107.3 ps at one lockup latch's clock pin
+
+``crossings`` passes on the routed top. The project's own checks on the same final database (``build/logs``-style steps run one by one):
+
+::
+
+    SLVT share     PASS top 17.2% of 86,712 cells
+    clock targets  FAIL clk port registers 315.7 / 245.4 / 202.2 ps at SS / TT / FF; pclk 68.4 / 54.8 / 47.8 ps
+    scan shift     PASS (both levels, every chain)
+    flat, func SS  setup -333.9 ps (2,588 endpoints), hold -50.2 ps; through the tiles' pins setup -229.3 ps, hold -8.7 ps
