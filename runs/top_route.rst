@@ -242,11 +242,11 @@ Sign-off of the make-built top
     OPEN  slack          setup -333.9 ps at SS (1,303 of 19,220 endpoints), hold -62.3 ps at FF, minimum
                          pulse width -107.3 ps at one lockup latch's clock pin
 
-``crossings`` passes on the routed top. The project's own checks on the same final database (``build/logs``-style steps run one by one):
+``crossings`` passes on the routed top. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
 
 ::
 
     SLVT share     PASS top 17.2% of 86,712 cells
     clock targets  FAIL clk port registers 315.7 / 245.4 / 202.2 ps at SS / TT / FF; pclk 68.4 / 54.8 / 47.8 ps
-    scan shift     PASS (both levels, every chain)
+    scan shift     PASS tile 4 chains of 868 to 869 flops; top 16 chains of 3,202 to 3,203 flops, 6,407 random bits each
     flat, func SS  setup -333.9 ps (2,588 endpoints), hold -50.2 ps; through the tiles' pins setup -229.3 ps, hold -8.7 ps
