@@ -242,7 +242,7 @@ Sign-off of the make-built top
     OPEN  slack          setup -333.9 ps at SS (1,303 of 19,220 endpoints), hold -62.3 ps at FF, minimum
                          pulse width -107.3 ps at one lockup latch's clock pin
 
-``crossings`` passes on the routed top. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
+``crossings`` passes on the routed top. Flat timing finds a hold miss of 61.2 ps at FF through the tiles' pins, which the tile's own 0.4 ps margin cannot cover. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
 
 ::
 
@@ -250,3 +250,4 @@ Sign-off of the make-built top
     clock targets  FAIL clk port registers 315.7 / 245.4 / 202.2 ps at SS / TT / FF; pclk 68.4 / 54.8 / 47.8 ps
     scan shift     PASS tile 4 chains of 868 to 869 flops; top 16 chains of 3,202 to 3,203 flops, 6,407 random bits each
     flat, func SS  setup -333.9 ps (2,588 endpoints), hold -50.2 ps; through the tiles' pins setup -229.3 ps, hold -8.7 ps
+    flat, func FF  setup met, hold -61.2 ps (672 endpoints); through the tiles' pins hold -61.2 ps
