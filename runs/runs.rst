@@ -907,3 +907,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_power_grid.rst
+   * - ``top_place_22``
+     - top
+     - ``make top-place`` at 2b8348e with the power grid of ``top_grid_f`` (M8, M9 2.0 um every 6.25 um, M6 over the tiles 0.864 um every 5.4 um)
+     - -39.5
+     - -235
+     - -186.8 (FF, ideal clocks, before the tree)
+     -
+     -
+     -
+     - top_power_grid.rst
+   * - ``top_route_global_16``
+     - top
+     - global route of ``top_place_22`` (``flow/llr_top/congestion.tcl``, 4 threads)
+     -
+     -
+     -
+     - 474
+     -
+     -
+     - top_power_grid.rst

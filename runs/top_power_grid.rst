@@ -26,6 +26,6 @@ The grid was sized with a scratch OpenROAD script that is not committed and is n
 
 The M8 and M9 mesh and the density of M6 over the tiles decide the drop; the width of M7 adds little. VDD and VSS do not move together: the denser M6 brings VSS from 22.3 to 6.8 mV and VDD from 7.5 to 12.5 mV (``top_grid_c`` to ``top_grid_d``), which these runs did not explain.
 
-``top_grid_h`` was adopted first (commit 20c795b). ``make top-place`` with it (run ``top_place_21``, same placement figures as ``top_place_20``) gave a global route of the placement (``top_route_global_15``) with 892 units of overflow against 397, 418 of them in the west strip (M3 280, M5 111) and 265 over the tiles (M6 67, M7 89). The strips carry only M7 of the changed layers; a likely cause, not examined further, is that the rails' stacked vias up to M7 grow with the M7 strap and take M3 to M5 tracks at each stack. M7 is therefore back at 0.288 um every 10.8 um, and the grid adopted is ``top_grid_f``: M8 and M9 2.0 um every 6.25 um, M6 over the tiles 0.864 um every 5.4 um (a third of the layer over a tile; at the busiest cut of the southern leg, between tile 7 and the hub, 307 wires ran on M6 in ``top_route_global_14``). The outline and the strip widths are unchanged, and the supply sources on M9 are the same for both grids (``signoff/llr_top.power.toml``: 1,466 points on VDD, 1,295 on VSS).
+``top_grid_h`` was adopted first (commit 20c795b). ``make top-place`` with it (run ``top_place_21``, same placement figures as ``top_place_20``) gave a global route of the placement (``top_route_global_15``) with 892 units of overflow against 397, 418 of them in the west strip (M3 280, M5 111) and 265 over the tiles (M6 67, M7 89). The strips carry only M7 of the changed layers; a likely cause, not examined further, is that the rails' stacked vias up to M7 grow with the M7 strap and take M3 to M5 tracks at each stack. M7 is therefore back at 0.288 um every 10.8 um, and the grid adopted is ``top_grid_f``: M8 and M9 2.0 um every 6.25 um, M6 over the tiles 0.864 um every 5.4 um (a third of the layer over a tile; at the busiest cut of the southern leg, between tile 7 and the hub, 307 wires ran on M6 in ``top_route_global_14``). With this grid, ``make top-place`` at 2b8348e (run ``top_place_22``, placement figures as before) gave a global route of the placement (``top_route_global_16``) with 474 units of overflow against 397 for the former grid: 191 in the west strip, 131 over the tiles (M7 53, M5 34, M6 27), 72 in the hub. The outline and the strip widths are unchanged, and the supply sources on M9 are the same for both grids (``signoff/llr_top.power.toml``: 1,466 points on VDD, 1,295 on VSS).
 
 Scaled by the 12% that the estimate ran below the check, ``top_grid_f`` would give about 15.9 mV (2.3%) on VDD at the tiles, close to the limit. The drop of the top's own cells under the new grid was not estimated: the scratch analysis has no activity for them. Whether the new grid meets the limit is for the ``ir`` check on a top built with it, which has not been run; the routed top of ``top_route_10`` was built with the former grid.

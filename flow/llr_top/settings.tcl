@@ -46,9 +46,9 @@ set tile_supply_layer M5
 # analysis of the floorplan with each tile at 23.44 mW (runs/top_power_grid.rst) put the mesh and the
 # joints to the tiles' M5 pins first: M8 and M9 carry no signals and take straps of 2.0 um, the kit's
 # widest, every 6.25 um; M6, which runs only over the tiles, takes 0.864 um every 5.4 um. M7 stays at
-# 0.288 um: at 0.576 um its rails' stacked vias widened with it and took M3 and M5 tracks in the strips,
-# and the global route of the placement rose from 397 to 892 units of overflow, 418 of them in the west
-# strip (top_route_global_15).
+# 0.288 um: at 0.576 um the global route of the placement rose from 397 to 892 units of overflow, 418 of
+# them in the west strip, mostly on M3 and M5 (top_route_global_15); with M7 unchanged it gave 474
+# (top_route_global_16).
 set rail_width 0.018
 set strap(M6) {width 0.864 pitch 5.4 offset 2.7}
 set strap(M7) {width 0.288 pitch 10.8 offset 2.7}
