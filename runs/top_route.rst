@@ -241,8 +241,14 @@ Sign-off of the make-built top
     OPEN  electrical     46 pins over the slew limit at SS (worst 498.6 ps), 12 ports with no buffer
     OPEN  slack          setup -333.9 ps at SS (1,303 of 19,220 endpoints), hold -62.3 ps at FF, minimum
                          pulse width -107.3 ps at one lockup latch's clock pin
+    PASS  exceptions, sdc
+    FAIL  constrained    only the pending row of the unbounded scan links, which no longer fail: row removed
+    OPEN  clocks         port skew of clk 116.6 ps at SS (396 of 973 port registers over 45.2 ps); 74 clock
+                         pins over 60 ps of slew at TT, worst 484.4 ps at one lockup latch
+    OPEN  ir             VDD 3.66% (25.6 mV at a hold buffer at the south strip's west end), VSS 4.63% (32.4 mV
+                         at a clock buffer in the hub), with the former grid
 
-``crossings`` passes on the routed top. Flat timing finds a hold miss of 61.2 ps at FF through the tiles' pins, which the tile's own 0.4 ps margin cannot cover. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
+``crossings`` and ``constrained`` pass on the routed top; the bounded scan links into the APB registers were what ``constrained`` had asked for. With the former grid the worst drop now lies in the top's own cells rather than at a tile, which the scratch grid estimate of ``runs/top_power_grid.rst`` did not cover. Flat timing finds a hold miss of 61.2 ps at FF through the tiles' pins, which the tile's own 0.4 ps margin cannot cover. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
 
 ::
 

@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The make-built top (commit 134ab18) has reached its final database and GDS, and its `signoff run` (`top_signoff_3`) was under way at the last record: of its checks so far, crossings, placement, grid, power, corners and the function checks pass, and slack (setup -333.9 ps, hold -62.3 ps), electrical rules, 15 LVS shorts and the known `equiv`/`rtl` rows are open (`runs/top_route.rst`). The top had been taken to a GDS before and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (`top_place_19`), builds an equal-length binary clock tree (`top_cts_10`), keeps the statistics hub's segment adders out of the eastern leg's west strip with a buffer on each of tile 8's chain outputs at the strip's foot, pads the APB registers' scan inputs for hold, no longer clones gates in setup repair, and bounds the scan links from the core clock into the APB registers. On that make-built chain global routing leaves 517 units of overflow, under the stage's limit (`top_route_9`, against 1,028 in `top_route_7`), and the top's detailed route runs from it; its setup on the global route's parasitics is -307.1 ps, on trips across the southern leg whose repeater stages run mostly on M2. The top's power grid has been resized for the tiles' current from a scratch drop analysis (`runs/top_power_grid.rst`); no top has yet been built with it (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The make-built top (commit 134ab18) has reached its final database and GDS, and its `signoff run` (`top_signoff_3`) was under way at the last record: of its checks so far, crossings, constrained (on the scan links now bounded), placement, grid, power, corners and the function checks pass, and static IR drop (3.66% and 4.63% with the former grid), clock skew at the port registers (116.6 ps), slack (setup -333.9 ps, hold -62.3 ps), electrical rules, 15 LVS shorts and the known `equiv`/`rtl` rows are open (`runs/top_route.rst`). The top had been taken to a GDS before and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (`top_place_19`), builds an equal-length binary clock tree (`top_cts_10`), keeps the statistics hub's segment adders out of the eastern leg's west strip with a buffer on each of tile 8's chain outputs at the strip's foot, pads the APB registers' scan inputs for hold, no longer clones gates in setup repair, and bounds the scan links from the core clock into the APB registers. On that make-built chain global routing leaves 517 units of overflow, under the stage's limit (`top_route_9`, against 1,028 in `top_route_7`), and the top's detailed route runs from it; its setup on the global route's parasitics is -307.1 ps, on trips across the southern leg whose repeater stages run mostly on M2. The top's power grid has been resized for the tiles' current from a scratch drop analysis (`runs/top_power_grid.rst`); no top has yet been built with it (`runs/top_route.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -21,8 +21,8 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_5` |
 | channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_15` |
 | strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_15` |
-| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 4.40% on VDD and 6.30% on VSS with the former grid; the grid is resized from a scratch estimate (14.1 and 9.9 mV at the tiles, about 2.3% on VDD once scaled to the check, `runs/top_power_grid.rst`), not yet built or checked | `tile_signoff_10`, `top_signoff_2`, `top_grid_f` |
-| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; insertion 221.7 ps at SS (mean); top, make-built chain routed: 315.7 ps SS, 245.4 ps TT, 202.2 ps FF, insertion 910.8 ps at SS (mean), port registers up to 181.8 ps off the mean; `pclk` 68.4 ps at SS | `tile_route_5`, `top_route_10` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
+| static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes (`tile_signoff_10`; 0.274% and 0.264% in `tile_signoff_3`); top: 3.66% on VDD and 4.63% on VSS with the former grid, worst in the top's own cells (4.40% and 6.30% at the tiles on the padded spine's top); the grid is resized from a scratch estimate (14.1 and 9.9 mV at the tiles, about 2.3% on VDD once scaled to the check, `runs/top_power_grid.rst`), not yet built or checked | `tile_signoff_10`, `top_signoff_3`, `top_signoff_2`, `top_grid_f` |
+| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; insertion 221.7 ps at SS (mean); top, make-built chain routed: 315.7 ps SS, 245.4 ps TT, 202.2 ps FF, insertion 910.8 ps at SS (mean), port registers up to 181.8 ps off the mean; `pclk` 68.4 ps at SS; the sign-off check's port skew of clk 116.6 ps at SS against 45.2 ps | `tile_route_5`, `top_route_10`, `top_signoff_3` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`) |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5, 0 router violations; top routed on M2-M7, 60 router violations after 9 iterations, 58 of them at tile 8's south-west corner | `tile_route_5`, `top_route_10` |
 | top global-route overflow | none before detailed routing | 517 units on the make-built chain with the eastern chain segment's buffers at the strip's foot (219 in the west strip); 1,028 before them; 397 at placement (387 before the distribution registers moved, 3,602 with the hop repeaters in the wrong strip, 31,203 before the beats and the hop repeaters) | `top_route_9`, `top_route_7`, `top_route_global_14`, `top_route_global_13`, `top_route_global_11`, `top_route_global_8` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 55,706 | synthesis, 75338d3 |
