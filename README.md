@@ -42,8 +42,8 @@ Open, each with its figure in `signoff/pending`:
 - the top's global-route overflow, 517 units on the make-built chain (`top_route_9`), which the detailed router resolved to 60 violations, 58 of them at tile 8's south-west corner, where the earlier route also left its violations (`top_route_10`);
 - the top's timing, not yet repaired on routed parasitics: routed setup -333.9 ps (TNS -64.4 ns) on the eastern tiles' second sample trip and the western tiles' LLR trips, whose long repeater stages the global route put mostly on M2, and hold -86.8 ps from `sample_valid` to the input valid registers and on the APB read data (`top_route_10`); the routed top of the padded spine missed by 342.3 ps and 115.5 ps at sign-off and by 30.0 ps of hold through the tiles' pins in flat timing, which the tile's 0.4 ps hold margin does not cover;
 - skew at the top's port registers, 315.7 ps at SS against 30 ps on the make-built chain: the equal-length tree brings the taps' mean arrivals within 20 ps, but the registers below the taps and behind the clock gates spread from 699 to 1,048 ps (`top_route_10`);
-- the top's static IR drop, 4.40% and 6.30% against 2.5% with the former grid; the grid is resized from a scratch estimate and awaits a build and the `ir` check (`runs/top_power_grid.rst`);
-- the routed top of the padded spine's other misses at sign-off (`top_signoff_2`): 31 DRC violations and 16 LVS shorts at the same corner of tile 8, 67 pins over the slew limit (worst a clone of a clock tap buffer, which setup repair no longer makes), 10 ports that meet logic with no buffer, the early LEF of the tile in that database, and the unbounded scan links into the APB registers, which the constraints now bound;
+- the top's static IR drop, 3.66% and 4.63% against 2.5% with the former grid on the make-built top (`top_signoff_3`), worst in the top's own cells; the grid is resized from a scratch estimate and awaits a build and the `ir` check (`runs/top_power_grid.rst`);
+- the routed top of the padded spine's other misses at sign-off (`top_signoff_2`): 31 DRC violations and 16 LVS shorts at the same corner of tile 8, 67 pins over the slew limit (worst a clone of a clock tap buffer, which setup repair no longer makes), 10 ports that meet logic with no buffer (12 on the make-built top), and the early LEF of the tile in that database; the unbounded scan links into the APB registers are now bounded, and `constrained` passes on them (`top_signoff_3`);
 - 28 registers that synthesis moved across the derivation's constant mantissa table, which the `rtl` check does not match (`[[retimed]]` lists them);
 - `equiv` and `rtl` on the tiles' 48 scan inputs, which the top's stitching rewires and which the command's `[[inserted]]` cannot name: a `tool:` row, with the tiles' own equivalence checks and the top's scan shift simulation standing in;
 - the tile's own build, which still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree; the ECO after routing mends both (`runs/tile_beats.rst`);
