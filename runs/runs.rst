@@ -927,3 +927,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_power_grid.rst
+   * - ``top_signoff_3``
+     - top
+     - ``signoff run`` in full on the make-built top (``top_route_10``'s final database and GDS, 134ab18): SIGNOFF FAIL, 16 checks passed (failed: macros and constrained on pending rows that no longer fail, levels; open: equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical)
+     - -333.9
+     - -64,110
+     - -62.3 (FF)
+     - 517
+     - 5 DRC, 15 LVS shorts
+     - 137,743
+     - top_route.rst

@@ -228,7 +228,7 @@ The global-route stage was repeated in a scratch copy of the flow at 134ab18 on 
 Sign-off of the make-built top
 ==============================
 
-``make top-final`` at 134ab18 (run from a checkout of that commit, with the same build folder) wrote the final database, the GDS (with the tile's GDS streamed again), the picture (``runs/top_route_10.png``) and the clock report. ``signoff run signoff/llr_top.toml --record -j 8`` on it (run ``top_signoff_3``, from that checkout, where no lock folder lies beside the repository, so its lock check reported N/A) was under way when this record was written. Its checks so far:
+``make top-final`` at 134ab18 (run from a checkout of that commit, with the same build folder) wrote the final database, the GDS (with the tile's GDS streamed again), the picture (``runs/top_route_10.png``) and the clock report. ``signoff run signoff/llr_top.toml --record -j 8`` on it (run ``top_signoff_3``, from that checkout, where no lock folder lies beside the repository, so its lock check reported N/A) ended in SIGNOFF FAIL with 16 checks passed, in 2 hours 31 minutes. Its checks:
 
 ::
 
@@ -247,6 +247,13 @@ Sign-off of the make-built top
                          pins over 60 ps of slew at TT, worst 484.4 ps at one lockup latch
     OPEN  ir             VDD 3.66% (25.6 mV at a hold buffer at the south strip's west end), VSS 4.63% (32.4 mV
                          at a clock buffer in the hub), with the former grid
+    OPEN  routing        61 rule violations in the routed database, 59 of them at tile 8's south-west corner
+                         (x 875 to 884 um, y 135 to 139 um), 41 naming an eastern chain buffer's net
+    OPEN  drc            5 violations in the 1,172 windows that the deck ran (2 of M6.S.2, 2 of M7.S.2, 1 of
+                         V4.S), all at that corner
+    FAIL  levels         the tile's GDS was streamed again by make top-final, since flow/stream.py had changed
+                         since the tile's sign-off run, and no run of the tile had judged the new GDS
+    PASS  goals; SIGNOFF FAIL, 16 checks passed; figures in runs/signoff.csv from --record
 
 ``crossings`` and ``constrained`` pass on the routed top; the bounded scan links into the APB registers were what ``constrained`` had asked for. With the former grid the worst drop now lies in the top's own cells rather than at a tile, which the scratch grid estimate of ``runs/top_power_grid.rst`` did not cover. Flat timing finds a hold miss of 61.2 ps at FF through the tiles' pins, which the tile's own 0.4 ps margin cannot cover. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
 
@@ -257,3 +264,5 @@ Sign-off of the make-built top
     scan shift     PASS tile 4 chains of 868 to 869 flops; top 16 chains of 3,202 to 3,203 flops, 6,407 random bits each
     flat, func SS  setup -333.9 ps (2,588 endpoints), hold -50.2 ps; through the tiles' pins setup -229.3 ps, hold -8.7 ps
     flat, func FF  setup met, hold -61.2 ps (672 endpoints); through the tiles' pins hold -61.2 ps
+    flat, shift SS setup -59.0 ps (19 endpoints, APB outputs), hold -22.6 ps; through the tiles' pins hold -8.7 ps
+    flat, shift FF setup met, hold -61.2 ps (449 endpoints); through the tiles' pins hold -61.2 ps
