@@ -937,3 +937,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 5 DRC, 15 LVS shorts
      - 137,743
      - top_route.rst
+   * - ``tile_signoff_11``
+     - tile
+     - ``signoff run`` in full on the tile's GDS as streamed again by ``make top-final`` (stream script changed): SIGNOFF PASS, 26 checks passed; the top's ``levels`` then passed alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route.rst

@@ -255,6 +255,8 @@ Sign-off of the make-built top
                          since the tile's sign-off run, and no run of the tile had judged the new GDS
     PASS  goals; SIGNOFF FAIL, 16 checks passed; figures in runs/signoff.csv from --record
 
+The tile's sign-off was then run again on the GDS that ``make top-final`` had streamed (``signoff run signoff/llr_tile.toml --record -j 12``, run ``tile_signoff_11``, 22 minutes): SIGNOFF PASS, 26 checks passed, the same figures. ``signoff run signoff/llr_top.toml --only levels`` on the same top afterwards passed 1 of 1, so the ``levels`` failure of ``top_signoff_3`` came from the order of the runs, not from the design.
+
 ``crossings`` and ``constrained`` pass on the routed top; the bounded scan links into the APB registers were what ``constrained`` had asked for. With the former grid the worst drop now lies in the top's own cells rather than at a tile, which the scratch grid estimate of ``runs/top_power_grid.rst`` did not cover. Flat timing finds a hold miss of 61.2 ps at FF through the tiles' pins, which the tile's own 0.4 ps margin cannot cover. The project's own checks on the same final database (the steps of ``flow/signoff.sh``, run one by one):
 
 ::
