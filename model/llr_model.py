@@ -684,6 +684,8 @@ class Apb:
         self.held_sync = [None, None]
         self.shadow = None
         self.dropped_copies = 0
+        # read data taken at the end of the setup phase: (value, known)
+        self.read_hold = (0, False)
 
     # values that the core samples
     def copy_request(self):
@@ -734,7 +736,8 @@ class Apb:
         if not (psel and penable):
             return 1, 0, 0, True, None
         if not pwrite:
-            mapped, value, known = self.read_value(paddr)
+            mapped = self.read_value(paddr)[0]
+            value, known = self.read_hold
             return 1, int(not mapped), value, known, None
 
         held = self.held_sync[1]
@@ -794,9 +797,11 @@ class Apb:
             self.cycle += 1
 
         if in_reset is None:
+            self.read_hold = (0, False)
             commit_syncs()
             return
         if in_reset:
+            self.read_hold = self.read_value(paddr)[1:] if psel and not pwrite else (0, True)
             self.registers = default_control()
             self.copy_state = IDLE
             self.copy_pending = 1
@@ -813,6 +818,10 @@ class Apb:
         assert None not in (copy_ack, cmd_ack, core_reset, held), "APB leaves reset before the core is known"
 
         pready, pslverr, prdata, known, action = self.access(psel, penable, pwrite, paddr, pwdata)
+        if psel and not penable and not pwrite:
+            self.read_hold = self.read_value(paddr)[1:]
+        else:
+            self.read_hold = (0, True)
         written = 0
         next_registers = self.registers
         next_cmd_state = self.cmd_state

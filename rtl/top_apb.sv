@@ -73,6 +73,7 @@ module top_apb (
   logic          copy_busy;
   logic          transfer_error;
   logic [31:0]   read_data;
+  logic [31:0]   read_hold;
 
   logic          control_enable;
   logic          control_clk;
@@ -234,7 +235,17 @@ module top_apb (
     end
   end
 
-  assign apb_prdata = (access & ~apb_pwrite & ~apb_reset) ? read_data : 32'd0;
+  // read data is taken in the cycle before the read completes (its setup phase, or a wait in reset), so that
+  // no path runs from an APB input to apb_prdata
+  always_ff @(posedge pclk) begin
+    if (apb_psel && !apb_pwrite && (!apb_penable || apb_reset)) begin
+      read_hold <= read_data;
+    end else begin
+      read_hold <= 32'd0;
+    end
+  end
+
+  assign apb_prdata = apb_reset ? 32'd0 : read_hold;
 
   // CONTROL
   assign control_enable = (control_accept & select_control) | apb_reset;

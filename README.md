@@ -31,7 +31,7 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. Four have been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`); and the table is sent to the tiles in three beats of 160 bits (commit 75338d3), because the top's global route overflowed beside the tiles' south pins, where the 481-wire table bus ran (`runs/top_congestion.rst`). The hub gives each tile an entry valid register of its own (commit 8f884b9), because the single register's buffer tree through all twelve tiles was the routed top's worst setup path (`runs/top_eco.rst`); function and latency are unchanged. For the same reason the hub gives each tile a table load register of its own, and the core control one more (commit 44907b1): with the entry valid split, the single load register's tree was the worst path on the next global route (`top_route_12`, -201.7 ps to tile 0). The beats keep both table copies at their edges, so the function at the ports is unchanged and the bench's cases were not regenerated.
+RTL freeze is declared at commit 6946499. Later RTL changes need a reason from a report, a review or a failing test. Five have been made since: the tile's four clamp flags are declared as a packed vector (commit 7938a78), because the `rtl` check paired them by name with the RTL's words in reverse order (`runs/tile_rebuild.rst`); and the table is sent to the tiles in three beats of 160 bits (commit 75338d3), because the top's global route overflowed beside the tiles' south pins, where the 481-wire table bus ran (`runs/top_congestion.rst`). The hub gives each tile an entry valid register of its own (commit 8f884b9), because the single register's buffer tree through all twelve tiles was the routed top's worst setup path (`runs/top_eco.rst`); function and latency are unchanged. For the same reason the hub gives each tile a table load register of its own, and the core control one more (commit 44907b1): with the entry valid split, the single load register's tree was the worst path on the next global route (`top_route_12`, -201.7 ps to tile 0). The beats keep both table copies at their edges, so the function at the ports is unchanged and the bench's cases were not regenerated. The APB read data is taken into a register in the cycle before the read completes, because the combinational read path from `apb_paddr` to `apb_prdata` missed the APB budgets by 285.0 ps at sign-off (`top_signoff_4`). A status or snapshot bit is now returned as it stood at the end of the setup phase, so the model and the bench's cases changed with it.
 
 Closed: the specification and interface description; the bit-exact, cycle-exact reference model and its twelve bench cases; the full-size RTL; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the four-state reset simulation (15 of 15); the tile from synthesis to GDS with its LEF and Liberty views (one corner a session), its scripted register columns at their slots after routing, its targeted ECO and its threshold swaps; the tile's full sign-off (SIGNOFF PASS, `tile_signoff_10` on the rebuilt tile, `tile_signoff_9` before it, and `tile_signoff_3` before the beats); the top's placement within 5% of the period under ideal clocks (-1.5 ps, `top_place_19`); the side strips' global-route overflow (79 units left of 29,579, `runs/top_congestion.rst`); the top's scan chains (16 chains through the tiles' 48, with lockup latches) and the scan shift simulation of both levels on their final databases (16 chains of 3,202 to 3,203 flip-flops at the top, 6,407 random bits through each, `top_route_6`); the first pass of the top to a GDS and a full `signoff run` (`top_signoff_2`), and flat timing across the hierarchy on it; the bench's latency (19 cycles) and throughput (48 symbols a cycle) at the top's sign-off run (`tests/targets/bench_figures.tcl`).
 
