@@ -179,10 +179,41 @@ note "threshold swaps: $swaps; other changes of cell taken back: $reverted"
 note [format "after the swaps: setup at SS %.1f ps (TNS %.1f ns)" [sta::worst_slack -max -corner slow] \
   [expr {[sta::total_negative_slack -max -corner slow] / 1000.0}]]
 
-# 3. hold at FF, with the kit's delay cells, as in the clock-tree stage
+# 3. hold at FF, with the kit's delay cells, as in the clock-tree stage. A net whose driver already misses
+# setup at SS is kept from the repair: in top_eco_2 a delay cell for the APB registers' hold went onto the
+# net that the APB feed-through to apb_prdata shares with them, and took that path from -137.5 to -285.0 ps.
+set guarded {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 0 && ![$net isDoNotTouch]} {
+      lappend guarded $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set slack [get_property [get_ports [$bterm getName]] slack_max]
+  if {[string is double -strict $slack] && $slack < 0 && ![$net isDoNotTouch]} {
+    lappend guarded $net
+  }
+}
+foreach net [lsort -unique $guarded] {
+  $net setDoNotTouch 1
+}
+note "hold repair: [llength [lsort -unique $guarded]] nets on paths that miss setup at SS are kept from it"
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use $dont_use
+foreach net [lsort -unique $guarded] {
+  $net setDoNotTouch 0
+}
 
 # only the new cells move when legalizing
 foreach inst [$block getInsts] {

@@ -152,6 +152,14 @@ set corner_y1 [lindex $tile_y 0]
 clear_rows $corner_x0 $corner_y0 $corner_x1 $corner_y1
 puts [format "corner rows cut: x %.2f to %.2f, y %.2f to %.2f um" $corner_x0 $corner_x1 $corner_y0 $corner_y1]
 
+# the west strip beside tile 8 carries the eastern chain's 640 wires down into the hub, and nothing else needs
+# cells there. Left with rows, it took 2,070 of the hub's cells (1,271 of them within 30 um above the hub),
+# whose nets crowded the strip's foot: 331 units of global-route overflow in the west strip, nearly all
+# vertical, at y 134 to 141 um (top_route_global_18).
+set strip_y1 [expr {[lindex $tile_y 0] + $tile_height}]
+clear_rows $east_west_edge $hub_height $east_tile_x $strip_y1
+puts [format "west strip rows cut beside tile 8: x %.2f to %.2f, y %.2f to %.2f um" $east_west_edge $east_tile_x $hub_height $strip_y1]
+
 # pins, by port name, on the tracks of their layer
 proc place_edge_pins {names layer edge from to} {
   set block [ord::get_db_block]
@@ -220,9 +228,15 @@ if {[lsort $llr_pins] ne [lsort [port_names llr_*]]} {
 }
 place_edge_pins $llr_pins M5 north $east_tile_x [expr {$east_tile_x + $tile_width}]
 
-# APB under the hub
-place_edge_pins [port_names pclk presetn apb_*] M5 south \
-  [expr {$east_west_edge + $edge_margin}] [expr {$east_east_edge - $edge_margin}]
+# APB under the middle of the hub, within 48 um. The responses stand between the request inputs that they
+# decode (address and control on one side, write data on the other), because apb_pready and apb_pslverr
+# are combinational from them within the 1 ns that the 4.5 ns budgets leave of the APB period.
+set apb_pins [port_names pclk presetn apb_prdata* apb_paddr* apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_pwdata*]
+if {[lsort $apb_pins] ne [lsort [port_names pclk presetn apb_*]]} {
+  error "the APB pin order does not hold every apb_* port once"
+}
+set apb_middle [expr {($east_west_edge + $east_east_edge) / 2}]
+place_edge_pins $apb_pins M5 south [expr {$apb_middle - 24}] [expr {$apb_middle + 24}]
 
 # clock entry where the wire to tile 0 and to tile 11 is equally long
 proc pin_center {inst pin} {
