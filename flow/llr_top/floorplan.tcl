@@ -152,11 +152,13 @@ set corner_y1 [lindex $tile_y 0]
 clear_rows $corner_x0 $corner_y0 $corner_x1 $corner_y1
 puts [format "corner rows cut: x %.2f to %.2f, y %.2f to %.2f um" $corner_x0 $corner_x1 $corner_y0 $corner_y1]
 
-# the west strip beside tile 8 carries the eastern chain's 640 wires down into the hub, and nothing else needs
-# cells there. Left with rows, it took 2,070 of the hub's cells (1,271 of them within 30 um above the hub),
-# whose nets crowded the strip's foot: 331 units of global-route overflow in the west strip, nearly all
-# vertical, at y 134 to 141 um (top_route_global_18).
-set strip_y1 [expr {[lindex $tile_y 0] + $tile_height}]
+# the foot of the west strip beside tile 8, where all 640 wires of the eastern chain descend into the hub.
+# Left with rows, the strip took 2,070 of the hub's cells, 1,271 of them within 30 um above the hub, whose
+# nets crowded the foot: 331 units of global-route overflow in the west strip, nearly all vertical, at y 134
+# to 141 um (top_route_global_18). With the rows cut up to tile 8's top, the repeaters of the trips north to
+# tiles 9 to 11 had no site for 110 um (tile 11's distribution to feed trip -108.2 ps at placement,
+# top_place_28), so the cut ends 30 um above the hub.
+set strip_y1 [expr {$hub_height + 30.0}]
 clear_rows $east_west_edge $hub_height $east_tile_x $strip_y1
 puts [format "west strip rows cut beside tile 8: x %.2f to %.2f, y %.2f to %.2f um" $east_west_edge $east_tile_x $hub_height $strip_y1]
 
