@@ -1097,3 +1097,83 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_v6.rst
+   * - ``tile_route_7``
+     - tile
+     - ``make tile-final tile-views`` at ab223a8, 8 threads, on a new build machine (about 1 h 20 min from synthesis to the views)
+     -
+     -
+     -
+     -
+     - 0
+     - 6,649 (53,667 cells, 28.0% SLVT)
+     - top_v9.rst
+   * - ``tile_signoff_13``
+     - tile
+     - ``signoff run signoff/llr_tile.toml --record -j 8`` on ``tile_route_7``: SIGNOFF PASS (26 pass)
+     - +9.6
+     - 0
+     - +0.4 (FF)
+     -
+     - 0
+     - 6,649
+     - top_v9.rst
+   * - ``top_route_global_18``
+     - top
+     - placement on the stand-in abstract at ab223a8 (APB read data registered, APB pins within 48 um), global route of the placement
+     - -23.6 (placement, top's own paths)
+     - -118
+     -
+     - 632 (west strip 331, hub 102)
+     -
+     -
+     - top_v9.rst
+   * - ``top_route_global_19``
+     - top
+     - as ``top_route_global_18`` with no rows in the west strip beside tile 8
+     - -21.5 (placement, top's own paths)
+     - -98
+     -
+     - 170 (south strip 163)
+     -
+     -
+     - top_v9.rst
+   * - ``top_place_28``
+     - top
+     - placement with the tile's views, west strip rows cut up to tile 8's top
+     - -108.2 (tile 11, distribution to feed)
+     - -294
+     - -189.2 (ideal clocks)
+     -
+     -
+     -
+     - top_v9.rst
+   * - ``top_place_29``
+     - top
+     - placement with the tile's views at 7e7b6de, west strip rows cut 30 um above the hub; ``top_route_global_20`` is its global route
+     - -58.0 (hub divider)
+     - -421
+     - -188.4 (ideal clocks)
+     - 56
+     -
+     -
+     - top_v9.rst
+   * - ``top_cts_17``
+     - top
+     - clock tree and repair at 7e7b6de, placement estimates
+     - -95.1
+     - -7,225
+     - -81.5
+     -
+     -
+     - 137,714 (87,477 cells, 17.7% SLVT)
+     - top_v9.rst
+   * - ``top_route_16``
+     - top
+     - global route and slew repair at 7e7b6de, on the global route's parasitics
+     - -144.5 (hub divider)
+     - -20,555
+     - -79.1
+     - 100
+     -
+     - 137,786 (87,815 cells)
+     - top_v9.rst
