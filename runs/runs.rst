@@ -1177,3 +1177,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      - 137,786 (87,815 cells)
      - top_v9.rst
+   * - ``top_route_17``
+     - top
+     - detailed route at 7e7b6de (12 threads, 58 minutes), extracted parasitics
+     - -229.8
+     - -44,421
+     - -82.5
+     -
+     - 0
+     - 137,786 (87,815 cells)
+     - top_v9.rst

@@ -44,3 +44,8 @@ Global route
 ============
 
 ``top_route_16`` (the route stage's global route and slew repair, on the global route's parasitics): 100 units of overflow against 786 in ``top_route_15``, none at tile 8's corner or in the west strip. What is left lies in the south strip between tile 7 and the hub (x 840 to 860 um, 47 units) and beside the clock entry (x 720 to 760 um, 16 units), horizontal on M2, M4 and M6, and in the channel between tiles 9 and 10 (26 units). Setup -144.5 ps (TNS -20.6 ns), hold -79.1 ps. The worst paths are all in the hub's first divider, from ``reciprocal`` to ``result_error``: about 830 ps of logic at SS, most of it already in SLVT, through the 16 by 22 bit product that each divider computes in one cycle for one of its two bins. The other seven dividers have the same logic and miss by less; the last stage of this one drives 13.6 fF to its result register.
+
+Detailed route
+==============
+
+``top_route_17``: the detailed router (12 threads, 58 minutes) ended with no violations after its fourteenth iteration (26,391 after the first), against 34 left at tile 8's corner in ``top_route_13``. On the extracted parasitics setup is -229.8 ps (TNS -44.4 ns) and hold -82.5 ps at FF, as in ``top_route_13`` (-213.5 ps, -42.3 ns, -89.6 ps). The worst paths are again the trips between the trunk's two legs (tile 1's collection valid into the eastern gather flag -229.8 ps, tile 10's and tile 11's distribution to feed registers -197.0 and -184.5 ps, tile 0's collection to gather -196.4 ps), which the ECO's tap pads address.
