@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. On a new build machine both levels were built again from the committed files: the tile signs off again (`tile_signoff_12`, SIGNOFF PASS, 26 checks, setup +10.1 ps, hold +6.1 ps), and the top, with the grid `top_grid_f`, one entry valid register for each tile and the rows cut at tile 8's corner, was routed by `make` to setup -213.5 ps and hold -89.6 ps on extracted parasitics with 34 router violations, all at tile 8's south-west corner (`top_route_13`, against -333.9 ps and 60 before); the ECO stage padded the clock taps again from the extracted arrivals (setup -168.9 ps before its re-route) and made threshold swaps, and after its re-route and the final stage the top stands at hold -2.2 ps at FF, 9 router violations, core-clock setup -173.4 ps on the single table load register's trip, and -285.0 ps on the APB feed-through from `apb_paddr` to `apb_prdata`, which the ECO's hold repair lengthened (`top_eco_2`); the sign-off command's timing checks on that final database pass every hold check and the port skew, and fail on those two setup paths and on 35 clock pins over 60 ps of slew at TT (`top_signoff_4`, slack and clocks only); a build with one table load register for each tile reached -84.6 ps after the clock tree (`top_cts_15`) (`runs/top_v6.rst`). This build has no final database or sign-off run yet; the figures below that name `top_signoff_3` are of the build before it. The tile is signed off: `signoff run` on its final database, after a targeted ECO and threshold swaps on the routed tile, gives SIGNOFF PASS with 26 checks passed (run `tile_signoff_10`, on the tile rebuilt from the committed files on a new build machine: setup +9.6 ps and hold +0.4 ps). The make-built top (commit 134ab18) has reached its final database and GDS, and through `signoff run` in full (`top_signoff_3`, SIGNOFF FAIL with 16 checks passed): crossings, constrained (on the scan links now bounded), placement, grid, power, corners and the function checks pass, and static IR drop (3.66% and 4.63% with the former grid), clock skew at the port registers (116.6 ps), slack (setup -333.9 ps, hold -62.3 ps), electrical rules, 5 DRC violations, 61 routing-rule violations and 15 LVS shorts at one corner of tile 8, and the known `equiv`/`rtl` rows are open; `levels` failed because `make top-final` streamed the tile's GDS again after a change of the stream script; the tile's run on that GDS then gave SIGNOFF PASS again (`tile_signoff_11`) and `levels` passed in a run of its own (`runs/top_route.rst`). The top had been taken to a GDS before and through `signoff run` in full (run `top_signoff_2`, SIGNOFF FAIL with 17 checks passed), however dirty: the function, gate-level simulation, structure, placement, grid, corners, parasitics, power, sdc and levels checks pass (and crossings, after a configuration change, in a run of that check alone), and it fails on timing (setup -342.3 ps at SS, hold -115.5 ps at FF), clock skew at the port registers, electrical rules, static IR drop (4.4% and 6.3% against 2.5%), 31 DRC violations at one corner of tile 8, where the detailed router left its violations, 16 LVS shorts, unbounded scan paths from the core clock into APB registers, the tile's early LEF in that database, 28 registers that synthesis moved across a constant table, and the tiles' rewired scan inputs in the two equivalence checks, which the command cannot be told of (a `tool:` row). That top was routed stage by stage on a placement made with the tile's early views, with the former padded clock spine and 437 units of global-route overflow (`top_route_6`). Since then the flow places the gather stage's valid flags halfway along their trip (`top_place_19`), builds an equal-length binary clock tree (`top_cts_10`), keeps the statistics hub's segment adders out of the eastern leg's west strip with a buffer on each of tile 8's chain outputs at the strip's foot, pads the APB registers' scan inputs for hold, no longer clones gates in setup repair, and bounds the scan links from the core clock into the APB registers. On that make-built chain global routing leaves 517 units of overflow, under the stage's limit (`top_route_9`, against 1,028 in `top_route_7`), and the top's detailed route runs from it; its setup on the global route's parasitics is -307.1 ps, on trips across the southern leg whose repeater stages run mostly on M2. The top's power grid has been resized for the tiles' current from a scratch drop analysis (`runs/top_power_grid.rst`); no top has yet been built with it (`runs/top_route.rst`).
+The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top was rebuilt by `make` at commit 7e7b6de, with the APB read data taken from a register and the foot of the west strip beside tile 8 kept free of the hub's cells. Its global route leaves 100 units of overflow, none at tile 8's corner, where 261 of 530 stood before, and the detailed router ends with no violations (`top_route_16`, `top_route_17`). Routed setup is -229.8 ps at SS on the trips between the clock trunk's two legs, and the ECO stage's tap pads and threshold swaps take it to -134.3 ps before the ECO's own re-route (`top_eco_3`, `runs/top_v9.rst`). The last full sign-off run of the top (`top_signoff_3`, SIGNOFF FAIL, 16 checks passed) was made on an older build; its misses and those of the partial runs since are listed below and in `signoff/pending`, each with its run.
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -39,8 +39,8 @@ The first pass found and mended five faults of the flow that only a routed top s
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's global-route overflow, 530 units on the rebuilt chain (`top_route_12`), which the detailed router resolved to 34 violations, all at tile 8's south-west corner, where the eastern chain's wires descend from tile 8's west-edge pins into the hub; cutting the rows there did not move those wires (`runs/top_v6.rst`);
-- the top's timing: routed setup -213.5 ps on the trips between the trunk's two legs, whose western taps arrive late once routed, and after the tree the hub's trips to tile 0 across the whole southern leg in one cycle (-66.3 ps in `top_cts_15`); the ECO stage pads the taps again from extracted arrivals, and its re-route of the opened nets takes the whole die (`runs/top_eco.rst`, `runs/top_v6.rst`). Before: routed setup -333.9 ps (TNS -64.4 ns) on the eastern tiles' second sample trip and the western tiles' LLR trips, whose long repeater stages the global route put mostly on M2, and hold -86.8 ps from `sample_valid` to the input valid registers and on the APB read data (`top_route_10`); the routed top of the padded spine missed by 342.3 ps and 115.5 ps at sign-off and by 30.0 ps of hold through the tiles' pins in flat timing, which the tile's 0.4 ps hold margin does not cover;
+- the top's global-route overflow, 100 units on the build at 7e7b6de (`top_route_16`), in the south strip between tile 7 and the hub, beside the clock entry and in the channel between tiles 9 and 10, against none; the detailed router resolved it with no violations (`top_route_17`). Cutting the rows at the foot of the west strip beside tile 8 took that strip's overflow from 331 units to none (`runs/top_v9.rst`);
+- the top's timing: routed setup -229.8 ps (TNS -44.4 ns) on the trips between the trunk's two legs, whose western taps arrive late once routed, and hold -82.5 ps at FF (`top_route_17`); the ECO stage pads the taps again from the extracted arrivals and swaps thresholds (-134.3 ps before its re-route, `top_eco_3`), and its re-route of the opened nets takes the whole die. The hub's first divider, whose 16 by 22 bit product runs in one cycle, is a path of about 830 ps of logic at SS (-144.5 ps on the global route, `top_route_16`), and the hub's trips to tile 0 run the whole southern leg in one cycle (`runs/top_v9.rst`, `runs/top_eco.rst`);
 - skew at the top's port registers, 315.7 ps at SS against 30 ps on the make-built chain: the equal-length tree brings the taps' mean arrivals within 20 ps, but the registers below the taps and behind the clock gates spread from 699 to 1,048 ps (`top_route_10`);
 - the top's static IR drop, 3.66% and 4.63% against 2.5% with the former grid on the make-built top (`top_signoff_3`), worst in the top's own cells; the grid is resized from a scratch estimate and awaits a build and the `ir` check (`runs/top_power_grid.rst`);
 - the routed top of the padded spine's other misses at sign-off (`top_signoff_2`): 31 DRC violations and 16 LVS shorts at the same corner of tile 8, 67 pins over the slew limit (worst a clone of a clock tap buffer, which setup repair no longer makes), 10 ports that meet logic with no buffer (12 on the make-built top), and the early LEF of the tile in that database; the unbounded scan links into the APB registers are now bounded, and `constrained` passes on them (`top_signoff_3`);
