@@ -1187,3 +1187,23 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0
      - 137,786 (87,815 cells)
      - top_v9.rst
+   * - ``top_eco_3``
+     - top
+     - ECO stage through make at 7e7b6de and the final stage, extracted parasitics
+     - -123.8
+     - -8,982
+     - -82.9
+     -
+     - 321
+     - 137,835 (88,338 cells, 20.0% SLVT)
+     - top_v9.rst
+   * - ``top_signoff_5``
+     - top
+     - ``signoff run --only slack,clocks,equiv -j 8`` on the final top of ``top_eco_3``: equiv fails on the ECO's output port buffers, slack fails (clocks not read)
+     - -123.8
+     -
+     - -8.3 (FF)
+     -
+     -
+     -
+     - top_v9.rst

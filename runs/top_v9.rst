@@ -49,3 +49,46 @@ Detailed route
 ==============
 
 ``top_route_17``: the detailed router (12 threads, 58 minutes) ended with no violations after its fourteenth iteration (26,391 after the first), against 34 left at tile 8's corner in ``top_route_13``. On the extracted parasitics setup is -229.8 ps (TNS -44.4 ns) and hold -82.5 ps at FF, as in ``top_route_13`` (-213.5 ps, -42.3 ns, -89.6 ps). The worst paths are again the trips between the trunk's two legs (tile 1's collection valid into the eastern gather flag -229.8 ps, tile 10's and tile 11's distribution to feed registers -197.0 and -184.5 ps, tile 0's collection to gather -196.4 ps), which the ECO's tap pads address.
+
+ECO and final database
+======================
+
+``top_eco_3`` (``flow/llr_top/eco.tcl`` through make, on ``top_route_17``):
+
+::
+
+    routed                    setup -229.8 ps (TNS -44.4 ns), hold -82.5 ps
+    taps padded again         143 pads, routed taps' mean arrivals 895.7 to 1,076.4 ps at SS before,
+                              1,065.1 to 1,092.2 ps after the ECO
+    after the pads            setup -151.5 ps (TNS -23.1 ns)
+    port buffers              5 (apb_prdata[19], [2], [8], apb_pready, presetn)
+    threshold swaps           2,112; setup -134.3 ps (TNS -8.0 ns)
+    hold repair               11,512 nets kept from it because their driver misses setup at SS
+    re-route                  523 cells added, 929 nets opened; the router stopped once at a pin with no
+                              access point (DRT-1231) and ran again; 321 violations left from the fourth
+                              iteration on, at the south strip's east end and in the hub
+
+The final stage (``6_final``) gives setup -123.8 ps (TNS -9.0 ns) at SS and hold -82.9 ps at FF, 88,338 cells, 20.0% SLVT. Against ``top_eco_2`` the APB read path is gone from the worst paths, and setup improved from -285.0 ps to -123.8 ps, but hold is worse: the guard on nets that miss setup took 11,512 nets out of the hold repair, far more than the APB nets it was meant for, and left 12 hold misses at FF. The guard needs to be narrowed to the nets of paths that miss setup by more than the hold fix would cost, or to the port nets. The 321 router violations are new; ``top_eco_2`` left 9. The picture of the final layout is ``runs/top_v9_final.png``.
+
+``flow/clock_report.tcl`` on the final database: port-register skew of ``clk`` 235.5 ps at SS, 177.1 ps at TT, 146.7 ps at FF (198.2, 141.8 and 121.6 ps in ``top_eco_2``), insertion 1,007.2 ps at SS (mean); ``pclk`` 66.4, 50.1 and 41.5 ps.
+
+Checks on the final database
+============================
+
+``signoff run signoff/llr_top.toml --only slack,clocks,equiv -j 8`` (run ``top_signoff_5``, partial; the clocks check had not ended when this record was written, and no other check was run on this build):
+
+::
+
+    equiv   5 of 7 items    5 of 611 outputs differ: apb_pready, apb_pslverr, apb_prdata[2], [8], [19],
+                            each through a loop that only the final netlist has
+    slack                   setup func SS -123.8 ps, divider 0 reciprocal to result_error (519 endpoints)
+                            output setup SS -82.3 ps, apb_paddr[1] to apb_pslverr
+                            output hold FF -82.9 ps, apb_penable to apb_pslverr
+                            hold FF -8.3 ps, sample_valid to the input valid registers (12 endpoints)
+                            hold SS -3.6 ps in the hub's dividers (5 endpoints)
+
+The five outputs are those that the ECO gave a port buffer. For an output port the script moves the port onto the new net and leaves the port's own net, which bears the port's name, on the buffer's input; the netlist writer then names both sides after the port, which closes a loop through the buffer. The scan shift simulation of the top stops on the same loops (Verilator: a wire that drives itself), while the tile's four chains pass. The ECO must keep an output port on its net and move the driver to the new net. It was found too late in this session to run the ECO again.
+
+The ``[[inserted]]`` entry now holds the tiles' scan inputs at 0 in the comparison, where the RTL ties them low and the stitching joins them to the chains. With it the check reports that nothing fails under the earlier ``tool:`` row for the tiles' scan inputs, which is removed. The ``rtl`` check was not run with it.
+
+Own checks on the final databases: SLVT share 28.0% at the tile and 20.0% at the top (``tests/targets/vt_share.tcl``, pass); port-register skew over 30 ps for ``clk`` and ``pclk`` (``tests/targets/clock_targets.tcl``, fail); flat timing was started and its results were not read in this session. The figures above are all that was run on this build.

@@ -57,10 +57,10 @@ registers = ["u_derive.g_unit*.mantissa_index*"]
 reason = "synthesis merges the mantissa index register into the read of the constant mantissa table, which it then maps to logic with the register on the table's output"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains by location after global placement"
+reason = "scan flops are swapped in and stitched into chains by location after global placement, which also joins each tile's scan inputs, tied low in the RTL, to the chain before it; a tile reads its scan inputs only with scan_en high"
 
 # resets
 [[crossing]]

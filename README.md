@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top was rebuilt by `make` at commit 7e7b6de, with the APB read data taken from a register and the foot of the west strip beside tile 8 kept free of the hub's cells. Its global route leaves 100 units of overflow, none at tile 8's corner, where 261 of 530 stood before, and the detailed router ends with no violations (`top_route_16`, `top_route_17`). Routed setup is -229.8 ps at SS on the trips between the clock trunk's two legs, and the ECO stage's tap pads and threshold swaps take it to -134.3 ps before the ECO's own re-route (`top_eco_3`, `runs/top_v9.rst`). The last full sign-off run of the top (`top_signoff_3`, SIGNOFF FAIL, 16 checks passed) was made on an older build; its misses and those of the partial runs since are listed below and in `signoff/pending`, each with its run.
+The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top was rebuilt by `make` at commit 7e7b6de, with the APB read data taken from a register and the foot of the west strip beside tile 8 kept free of the hub's cells. Its global route leaves 100 units of overflow, none at tile 8's corner, where 261 of 530 stood before, and the detailed router ends with no violations (`top_route_16`, `top_route_17`). Routed setup is -229.8 ps at SS on the trips between the clock trunk's two legs. After the ECO stage the final top stands at setup -123.8 ps (the hub's first divider) and hold -82.9 ps at FF, with 321 router violations (`top_eco_3`). The sign-off command's `equiv` check on it fails on five APB outputs, because the ECO's buffers on output ports close a loop in the netlist; the same loops stop the top's scan shift simulation. That fault of the ECO script is open (`top_signoff_5`, `runs/top_v9.rst`). The last full sign-off run of the top (`top_signoff_3`, SIGNOFF FAIL, 16 checks passed) was made on an older build; its misses and those of the partial runs since are listed below and in `signoff/pending`, each with its run.
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -45,7 +45,9 @@ Open, each with its figure in `signoff/pending`:
 - the top's static IR drop, 3.66% and 4.63% against 2.5% with the former grid on the make-built top (`top_signoff_3`), worst in the top's own cells; the grid is resized from a scratch estimate and awaits a build and the `ir` check (`runs/top_power_grid.rst`);
 - the routed top of the padded spine's other misses at sign-off (`top_signoff_2`): 31 DRC violations and 16 LVS shorts at the same corner of tile 8, 67 pins over the slew limit (worst a clone of a clock tap buffer, which setup repair no longer makes), 10 ports that meet logic with no buffer (12 on the make-built top), and the early LEF of the tile in that database; the unbounded scan links into the APB registers are now bounded, and `constrained` passes on them (`top_signoff_3`);
 - 28 registers that synthesis moved across the derivation's constant mantissa table, which the `rtl` check does not match (`[[retimed]]` lists them);
-- `equiv` and `rtl` on the tiles' 48 scan inputs, which the top's stitching rewires and which the command's `[[inserted]]` cannot name: a `tool:` row, with the tiles' own equivalence checks and the top's scan shift simulation standing in;
+- `equiv` on the final top: five APB outputs that the ECO buffered form loops in the netlist (`top_signoff_5`); the tiles' 48 scan inputs are now held at 0 under `[[inserted]]`, which `equiv` accepts, and `rtl` has not been run with that entry (a `tool:` row until it is);
+- the top's scan shift simulation, which stops at the same loops; the tile's chains pass;
+- the ECO's hold repair, whose guard on nets that miss setup kept 11,512 nets out of it and left hold -82.9 ps at FF (`top_eco_3`);
 - the tile's own build, which still places the table's staging flip-flops far from its pins and builds a weak scan-enable tree; the ECO after routing mends both (`runs/tile_beats.rst`);
 - the sizes: the tile and the top are both well above their estimates;
 - four mutants whose effect cannot reach a port (`runs/mutants.rst`).
