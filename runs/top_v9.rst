@@ -92,3 +92,5 @@ The five outputs are those that the ECO gave a port buffer. For an output port t
 The ``[[inserted]]`` entry now holds the tiles' scan inputs at 0 in the comparison, where the RTL ties them low and the stitching joins them to the chains. With it the check reports that nothing fails under the earlier ``tool:`` row for the tiles' scan inputs, which is removed. The ``rtl`` check was not run with it.
 
 Own checks on the final databases: SLVT share 28.0% at the tile and 20.0% at the top (``tests/targets/vt_share.tcl``, pass); port-register skew over 30 ps for ``clk`` and ``pclk`` (``tests/targets/clock_targets.tcl``, fail); flat timing was started and its results were not read in this session. The figures above are all that was run on this build.
+
+Since then ``flow/llr_top/eco.tcl`` keeps an output port on its own net and moves the driver to the buffer's input net. Its port-buffer step alone was run on ``top_route_17``'s database and its netlist written: each of the five buffers now drives the port's net (for example ``port_buffer_3``, A from ``port_buffer_net_3``, Y to ``apb_pready``), with no loop. The hold repair's guard now covers only the port buffers' nets. Neither change has been through a full ECO run.

@@ -106,10 +106,14 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $other
   } else {
-    $bterm disconnect
-    $bterm connect $other
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $other
+    # the port keeps its own net, which bears its name: with the port moved to the new net instead, the
+    # netlist writer named both sides of the buffer after the port and closed a loop (top_signoff_5)
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $other
+    }
+    [$buffer findITerm A] connect $other
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   set core [$block getCoreArea]
@@ -182,18 +186,16 @@ note [format "after the swaps: setup at SS %.1f ps (TNS %.1f ns)" [sta::worst_sl
 # 3. hold at FF, with the kit's delay cells, as in the clock-tree stage. A net whose driver already misses
 # setup at SS is kept from the repair: in top_eco_2 a delay cell for the APB registers' hold went onto the
 # net that the APB feed-through to apb_prdata shares with them, and took that path from -137.5 to -285.0 ps.
+# Only the port buffers' nets are judged: guarding every net that misses setup kept 11,512 nets from the
+# repair and left hold -82.9 ps at FF (top_eco_3).
 set guarded {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 0 && ![$net isDoNotTouch]} {
-      lappend guarded $net
-    }
+foreach name $ported {
+  set inst [$block findInst port_buffer_[lsearch $ported $name]]
+  set iterm [$inst findITerm Y]
+  set net [$iterm getNet]
+  set slack [get_property [sta::find_pin [$inst getName]/Y] slack_max]
+  if {[string is double -strict $slack] && $slack < 0 && ![$net isDoNotTouch]} {
+    lappend guarded $net
   }
 }
 foreach bterm [$block getBTerms] {
