@@ -91,6 +91,8 @@ The five outputs are those that the ECO gave a port buffer. For an output port t
 
 The ``[[inserted]]`` entry now holds the tiles' scan inputs at 0 in the comparison, where the RTL ties them low and the stitching joins them to the chains. With it the check reports that nothing fails under the earlier ``tool:`` row for the tiles' scan inputs, which is removed. The ``rtl`` check was not run with it.
 
-Own checks on the final databases: SLVT share 28.0% at the tile and 20.0% at the top (``tests/targets/vt_share.tcl``, pass); port-register skew over 30 ps for ``clk`` and ``pclk`` (``tests/targets/clock_targets.tcl``, fail); flat timing was started and its results were not read in this session. The figures above are all that was run on this build.
+The clocks check ended open: 35 of 9,688 clock pins over 60 ps of slew at TT, worst 67.0 ps at ``u_egress.g_tile[10].collection_valid``'s clock pin (77.8 ps at a lockup latch in ``top_signoff_4``); the run's verdict is SIGNOFF FAIL on ``equiv`` alone, with slack and clocks open.
+
+Own checks on the final databases: SLVT share 28.0% at the tile and 20.0% at the top (``tests/targets/vt_share.tcl``, pass); port-register skew over 30 ps for ``clk`` and ``pclk`` (``tests/targets/clock_targets.tcl``, fail). Flat timing in func mode (``flow/flat_timing.tcl``): at SS setup -564.7 ps over 1,939 endpoints and -173.2 ps through the tiles' pins, hold -3.6 ps; at FF hold -83.0 ps (13 endpoints) and +3.0 ps through the tiles' pins; 8 drivers are only partly annotated, which fails the script's parasitics check. The setup figure at SS is far below the command's -123.8 ps and was not examined; the 8 drivers are likely the ECO's port buffer nets. Shift mode was not run. The figures above are all that was run on this build.
 
 Since then ``flow/llr_top/eco.tcl`` keeps an output port on its own net and moves the driver to the buffer's input net. Its port-buffer step alone was run on ``top_route_17``'s database and its netlist written: each of the five buffers now drives the port's net (for example ``port_buffer_3``, A from ``port_buffer_net_3``, Y to ``apb_pready``), with no loop. The hold repair's guard now covers only the port buffers' nets. Neither change has been through a full ECO run.
