@@ -189,8 +189,8 @@ note [format "after the swaps: setup at SS %.1f ps (TNS %.1f ns)" [sta::worst_sl
 # Only the port buffers' nets are judged: guarding every net that misses setup kept 11,512 nets from the
 # repair and left hold -82.9 ps at FF (top_eco_3).
 set guarded {}
-foreach name $ported {
-  set inst [$block findInst port_buffer_[lsearch $ported $name]]
+for {set index 0} {$index < [llength $ported]} {incr index} {
+  set inst [$block findInst port_buffer_$index]
   set iterm [$inst findITerm Y]
   set net [$iterm getNet]
   set slack [get_property [sta::find_pin [$inst getName]/Y] slack_max]
