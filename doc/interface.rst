@@ -179,6 +179,8 @@ APB registers
 
 Addresses are byte addresses. Reads and writes of a mapped register complete in the access phase without wait states, except where this section says otherwise. An access to an unmapped address, and a write to a read-only register, completes with ``apb_pslverr`` high, has no effect and reads 0. A refused write completes with ``apb_pslverr`` high and leaves the register unchanged. ``apb_pready`` is high except while the APB domain is in reset and in an access phase that waits. ``apb_prdata`` is zero except in the access phase of a read that completes. The read data is taken from the register at the end of the cycle before the read completes, which is the setup phase, or the last cycle of a wait in the APB reset, so a status or snapshot bit that changes in the access phase itself is returned at its next read. ``apb_prdata`` is driven from a register, and no path runs from an APB input to it. ``apb_pslverr`` is low except in the access phase of a transfer that completes with an error.
 
+The block assumes the APB protocol, in which every access phase follows a setup phase and ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` hold their values from the setup phase to the end of the access phase. These inputs are decoded into registers at the end of the setup phase and in every cycle of the APB reset, so only ``apb_psel`` and ``apb_penable`` reach ``apb_pready`` and ``apb_pslverr`` through logic alone.
+
 .. list-table::
    :header-rows: 1
 

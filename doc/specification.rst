@@ -505,7 +505,7 @@ The worst cut of the southern leg (between tile 7 and the hub) carried about 1,1
 
 Each wire of an eastern chain hop has a repeater (``hop_*``) in the side strip at its middle. The global router limits a net whose pins all lie on M4 to M4 and above, which leaves a hop M5 and M7 in the strip, about 550 tracks for 640 wires at the channel between the two tiles; with a cell pin at its middle, each half may also use M3.
 
-Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. The APB pins stand within 48 um under the middle of the hub, in the order read data, address, transfer controls, responses and write data, because ``apb_pready`` and ``apb_pslverr`` are decoded combinationally from the inputs beside them within the 1 ns that the APB budgets leave of the APB period. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), so that these trips run north over the tiles on M7 and their repeaters sit in the channels. Each tile's distribution registers stand halfway along its sample trip: for the southern leg halfway along the south strip, and for the eastern leg in the south strip at half the Manhattan length of the whole trip from the input registers, so that the trip east along the strip and the trip north to the feed registers are about equally long. With those registers in the hub below the feed registers, the first trip of the eastern tiles ran about 900 um and missed by 194.6 ps on the global route's parasitics while the second had 280.9 ps to spare; halfway, both had about 62 ps, for 217 more units of global-route overflow, mostly on M3 in the west strip (run record Top on the rebuilt tile, first route, section Two trials on this placement). The gather stage's two valid flags of the southern leg, each the AND of the collection flags of the four tiles whose LLRs climb one side strip, stand likewise halfway along the trip from the farthest of those collection registers to the output valid register, measured along the L; left to global placement, the western flag stood in the hub about 850 um from tile 0's collection register and missed by 131.3 ps (run record Top on the rebuilt tile, first route, section Route). Running the gather trips over the tiles leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
+Samples enter at the west end, LLRs leave at the north end of the eastern leg, and APB, scan, clocks and resets are on the south edge. The LLR pins stand above the eastern tile column, in tile order. The APB pins stand within 48 um under the middle of the hub, in the order read data, address, transfer controls, responses and write data. The address, direction and write data are decoded into registers at the end of the setup phase, and only ``apb_psel`` and ``apb_penable`` still reach ``apb_pready`` and ``apb_pslverr`` combinationally, through the response gating. That path must fit in the 1 ns that the APB budgets leave of the APB period, so the transfer controls stand beside the responses. Each tile's gather registers are placed straight below its LLR pins (in the hub for the southern leg, in an eastern channel for the eastern leg), so that these trips run north over the tiles on M7 and their repeaters sit in the channels. Each tile's distribution registers stand halfway along its sample trip: for the southern leg halfway along the south strip, and for the eastern leg in the south strip at half the Manhattan length of the whole trip from the input registers, so that the trip east along the strip and the trip north to the feed registers are about equally long. With those registers in the hub below the feed registers, the first trip of the eastern tiles ran about 900 um and missed by 194.6 ps on the global route's parasitics while the second had 280.9 ps to spare; halfway, both had about 62 ps, for 217 more units of global-route overflow, mostly on M3 in the west strip (run record Top on the rebuilt tile, first route, section Two trials on this placement). The gather stage's two valid flags of the southern leg, each the AND of the collection flags of the four tiles whose LLRs climb one side strip, stand likewise halfway along the trip from the farthest of those collection registers to the output valid register, measured along the L; left to global placement, the western flag stood in the hub about 850 um from tile 0's collection register and missed by 131.3 ps (run record Top on the rebuilt tile, first route, section Route). Running the gather trips over the tiles leaves the side strips to the chain hops, which global routing showed to be necessary: with the LLR trips running up the side strips, the strips overflowed on M3 and M5 while M7 over the tiles stayed at about a fifth of its capacity.
 
 Two timing exceptions inside the core clock follow from the function. Every path from the broadcast registers, to the tiles and within the registers' own beat shift, has two cycles: each beat is taken two or more edges after the edge that set it and before the next change (beat 0 and the slicing copy at the second edge after the broadcast, beat 1 at the fourth, and beat 2 by the distance copy at the seventh, while the next broadcast is at the eighth; `Table refresh`_). The registers change at other edges only while the core is held, and the copies and staged beats written then are written again by the first load after the hold, before any sample is accepted (`Core reset and start-up`_). Hold is checked on the launching edge. In functional mode ``scan_en`` is held low, so no scan flip-flop takes its scan input, and the setup checks to scan inputs (the tiles' ``scan_in`` among them) apply only in shift mode.
 

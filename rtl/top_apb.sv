@@ -45,6 +45,17 @@ module top_apb (
   logic          core_held_sync;
 
   logic          access;
+  logic          address_control;
+  logic          address_scale;
+  logic          address_command;
+  logic          address_status;
+  logic          address_init;
+  logic          address_snap;
+  logic          address_mapped;
+  logic [3:0]    address_bin;
+  logic          data_refused;
+  logic          data_command_valid;
+  logic          decode_enable;
   logic          select_control;
   logic          select_scale;
   logic          select_command;
@@ -53,6 +64,7 @@ module top_apb (
   logic          select_snap;
   logic          mapped;
   logic [3:0]    bin;
+  logic          transfer_write;
   logic          control_write;
   logic          command_write;
   logic          mean_step_valid;
@@ -126,23 +138,44 @@ module top_apb (
 
   // address decode
   assign access = apb_psel & apb_penable;
-  assign select_control = apb_paddr == 12'h000;
-  assign select_scale = apb_paddr == 12'h004;
-  assign select_command = apb_paddr == 12'h008;
-  assign select_status = apb_paddr == 12'h00C;
-  assign select_init = (apb_paddr[11:6] == 6'h01) & (apb_paddr[1:0] == 2'b00);
-  assign select_snap = (apb_paddr[11:6] == 6'h02) & (apb_paddr[1:0] == 2'b00);
-  assign mapped = select_control | select_scale | select_command | select_status | select_init | select_snap;
-  assign bin = apb_paddr[5:2];
-
-  // control writes wait while a copy is in its request state
-  assign control_write = access & apb_pwrite & (select_control | select_scale | select_init);
-  assign control_wait = control_write & copy_request;
+  assign address_control = apb_paddr == 12'h000;
+  assign address_scale = apb_paddr == 12'h004;
+  assign address_command = apb_paddr == 12'h008;
+  assign address_status = apb_paddr == 12'h00C;
+  assign address_init = (apb_paddr[11:6] == 6'h01) & (apb_paddr[1:0] == 2'b00);
+  assign address_snap = (apb_paddr[11:6] == 6'h02) & (apb_paddr[1:0] == 2'b00);
+  assign address_mapped = address_control | address_scale | address_command | address_status | address_init | address_snap;
+  assign address_bin = apb_paddr[5:2];
 
   // refused values: steps outside 1 to 8, an initial variance of 0
   assign mean_step_valid = (apb_pwdata[7:4] != 4'd0) & (apb_pwdata[7:4] <= 4'd8);
   assign var_step_valid = (apb_pwdata[11:8] != 4'd0) & (apb_pwdata[11:8] <= 4'd8);
-  assign value_refused = (select_control & ~(mean_step_valid & var_step_valid)) | (select_init & (apb_pwdata[29:16] == 14'd0));
+  assign data_refused = (address_control & ~(mean_step_valid & var_step_valid)) | (address_init & (apb_pwdata[29:16] == 14'd0));
+  assign data_command_valid = (apb_pwdata[1:0] == 2'b01) | (apb_pwdata[1:0] == 2'b10);
+
+  // the decode is taken at the end of the setup phase, and in every cycle of the APB reset for an access
+  // that waits across its end, so that only apb_psel and apb_penable reach apb_pready and apb_pslverr
+  assign decode_enable = (apb_psel & ~apb_penable) | apb_reset;
+
+  always_ff @(posedge pclk) begin
+    if (decode_enable) begin
+      select_control <= address_control;
+      select_scale <= address_scale;
+      select_command <= address_command;
+      select_status <= address_status;
+      select_init <= address_init;
+      select_snap <= address_snap;
+      mapped <= address_mapped;
+      bin <= address_bin;
+      transfer_write <= apb_pwrite;
+      value_refused <= data_refused;
+      command_valid <= data_command_valid;
+    end
+  end
+
+  // control writes wait while a copy is in its request state
+  assign control_write = access & transfer_write & (select_control | select_scale | select_init);
+  assign control_wait = control_write & copy_request;
 
   assign control_accept = control_write & ~copy_request & ~value_refused & ~apb_reset;
 
@@ -181,8 +214,7 @@ module top_apb (
   end
 
   // command handshake
-  assign command_write = access & apb_pwrite & select_command;
-  assign command_valid = (apb_pwdata[1:0] == 2'b01) | (apb_pwdata[1:0] == 2'b10);
+  assign command_write = access & transfer_write & select_command;
   assign command_refused = ~command_valid | core_held_sync;
   assign command_finish = command_request & (command_ack_sync | core_held_sync);
   assign command_issue = command_write & ~command_request & ~command_done & ~command_refused & ~copy_busy & ~apb_reset;
@@ -216,22 +248,22 @@ module top_apb (
   end
 
   // transfer response
-  assign transfer_error = ~mapped | (apb_pwrite & (select_status | select_snap)) | (control_write & value_refused) | (command_write & command_error);
+  assign transfer_error = ~mapped | (transfer_write & (select_status | select_snap)) | (control_write & value_refused) | (command_write & command_error);
   assign apb_pready = ~apb_reset & ~control_wait & ~command_wait;
   assign apb_pslverr = access & apb_pready & transfer_error;
 
   always_comb begin
     read_data = 32'd0;
-    if (select_control) begin
+    if (address_control) begin
       read_data = {20'd0, control_var_step, control_mean_step, 3'd0, control_freeze};
-    end else if (select_scale) begin
+    end else if (address_scale) begin
       read_data = {24'd0, control_llr_scale};
-    end else if (select_status) begin
+    end else if (address_status) begin
       read_data = {30'd0, copy_busy, core_held_sync};
-    end else if (select_init) begin
-      read_data = {2'd0, control_init_var[14*bin +: 14], 6'd0, control_init_mean[10*bin +: 10]};
-    end else if (select_snap) begin
-      read_data = {2'd0, snap_var[14*bin +: 14], 6'd0, snap_mean[10*bin +: 10]};
+    end else if (address_init) begin
+      read_data = {2'd0, control_init_var[14*address_bin +: 14], 6'd0, control_init_mean[10*address_bin +: 10]};
+    end else if (address_snap) begin
+      read_data = {2'd0, snap_var[14*address_bin +: 14], 6'd0, snap_mean[10*address_bin +: 10]};
     end
   end
 
