@@ -79,7 +79,7 @@ module top_derive (
     logic [3:0]  exponent_next;
     logic [6:0]  mantissa_index_next;
     logic [3:0]  exponent;
-    logic [6:0]  mantissa_index;
+    logic [6:0]  mantissa_index_n;
 
     assign bin_var = next_pair[14*u +: 14];
 
@@ -97,11 +97,13 @@ module top_derive (
 
     always_ff @(posedge clk) begin
       exponent <= exponent_next;
-      mantissa_index <= mantissa_index_next;
+      mantissa_index_n <= ~mantissa_index_next;
     end
 
-    // reciprocal of the mantissa
-    assign unit_pair[12*u +: 12] = {exponent, MANTISSA_TABLE[8*mantissa_index +: 8]};
+    // reciprocal of the mantissa. The index is held inverted because synthesis otherwise turns the table
+    // into a ROM, takes this register into its read port and rebuilds it behind the table, where it no
+    // longer matches the RTL's registers.
+    assign unit_pair[12*u +: 12] = {exponent, MANTISSA_TABLE[8*7'(~mantissa_index_n) +: 8]};
   end
 
   // pair i reaches inverse_pipe[i] at tc = 7, when the last pair comes straight from the units

@@ -50,12 +50,6 @@ what = "unread_input"
 names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "bits 12 to 15 and 30 to 31 are unused in every APB register, and unused bits are ignored on write (interface description, APB registers)"
 
-# synthesis folds each mantissa index register of the derivation into the read of the constant mantissa table
-# that it addresses, so that the table's output is registered in its place
-[[retimed]]
-registers = ["u_derive.g_unit*.mantissa_index*"]
-reason = "synthesis merges the mantissa index register into the read of the constant mantissa table, which it then maps to logic with the register on the table's output"
-
 [[inserted]]
 hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
