@@ -32,51 +32,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -bu
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60
 estimate_parasitics -placement
 
-# a register left far from its buffer goes to the nearest buffer that drives only registers on any ungated
-# tap's tree, since the taps are padded to one leaf arrival below. One collection register of tile 9 hung on
-# a buffer among tile 8's feed registers, 107 um away. Gated trees keep their registers.
-set far [ord::microns_to_dbu 40.0]
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_.*clk_tap_\S+$} [$inst getName]] || [string match *gated* [$inst getName]]} continue
-  set only_registers 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    set sink [$iterm getInst]
-    if {$sink ne $inst && ![string match clkload* [$sink getName]] && ![[$sink getMaster] isSequential]} {
-      set only_registers 0
-      break
-    }
-  }
-  if {$only_registers} {
-    lappend leaf_buffers $inst
-  }
-}
-set reattached 0
-foreach buffer $leaf_buffers {
-  lassign [$buffer getLocation] buffer_x buffer_y
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    set sink [$iterm getInst]
-    if {$sink eq $buffer || [string match clkload* [$sink getName]]} continue
-    lassign [$sink getLocation] sink_x sink_y
-    set nearest_distance [expr {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y)}]
-    if {$nearest_distance < $far} continue
-    set nearest ""
-    foreach other $leaf_buffers {
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest eq ""} continue
-    $iterm disconnect
-    $iterm connect [[$nearest findITerm Y] getNet]
-    incr reattached
-  }
-}
-puts "registers moved to a nearer buffer of an ungated tap's tree: $reattached"
-
 # a tree buffer that drives only registers goes to their centre where they lie well away from it. The tree
 # left the eastern tiles' gather registers, a row about 67 um long in a channel, on a buffer at the row's
 # west end, and their clock pins reached 101 ps of slew at SS on placement estimates (67 ps at TT once
