@@ -78,7 +78,7 @@ proc scan_path_order {entries reference} {
 proc scan_release_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} return
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match TIE* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     odb::dbInst_destroy [[lindex $iterms 0] getInst]
     set iterms {}
   }
