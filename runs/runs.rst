@@ -1207,3 +1207,133 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_v9.rst
+   * - ``top_cts_18``
+     - top
+     - clock-tree trial on ``top_cts_17``'s placement, sink clustering diameter 30 um; placement estimates
+     - -90.2
+     - -9,412
+     - -81.5
+     -
+     -
+     - 69 clock pins over 55 ps at SS, worst 101.4 ps
+     - top_v10.rst
+   * - ``top_cts_19``
+     - top
+     - clock-tree trial, register-only buffers moved to their registers' centre
+     - -98.0
+     - -3,356
+     - -81.5
+     -
+     -
+     - 46 over 55 ps, worst 89.7 ps
+     - top_v10.rst
+   * - ``top_cts_20``
+     - top
+     - clock-tree trial, the same with the tree's dummy loads moved along
+     - -96.7
+     - -3,387
+     - -81.5
+     -
+     -
+     - 3 over 55 ps, worst 93.5 ps (87,624 cells)
+     - top_v10.rst
+   * - ``top_eco_4``
+     - top
+     - ECO stage through make at a0fc80b on ``top_route_17``, then the final stage; extracted parasitics
+     - -145.8 (APB), -123.5 (core clock)
+     - -9,085
+     - -82.9
+     -
+     - 300 (router's count)
+     - 137,836 (88,345 cells, 20.0% SLVT)
+     - top_v10.rst
+   * - ``top_signoff_6``
+     - top
+     - ``signoff run --record -j 8`` in full on the final top of ``top_eco_4``: SIGNOFF FAIL, 20 checks passed (equiv, rtl, ir, lvs failed only on stale pending rows; open: routing, drc, slack, clocks, electrical)
+     - -145.8
+     -
+     - -82.9 (FF)
+     -
+     - 365 DRC (M6.W.2), 3 routing
+     -
+     - top_v10.rst
+   * - ``top_signoff_7``
+     - top
+     - ``signoff run --only equiv,rtl,ir,lvs -j 8`` on the same top with the stale rows removed: all four pass (static drop 1.89% VDD, 2.11% VSS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_v10.rst
+   * - ``top_place_31``
+     - top
+     - placement at 018d228 (registered APB decode, inverted mantissa index), ideal clocks
+     - -27.6
+     - -175
+     -
+     -
+     -
+     -
+     - top_v10.rst
+   * - ``top_cts_21``
+     - top
+     - clock tree at 018d228 with the register reattachment and the centre move; placement estimates
+     - -91.8
+     - -4,859
+     - +8.0
+     -
+     -
+     - 88,290 cells, 434 tap pads
+     - top_v10.rst
+   * - ``top_route_18``
+     - top
+     - global route and slew repair at 018d228, on the global route's parasitics
+     - -160.4 (hub divider)
+     - -23,166
+     - -29.5
+     - 333
+     -
+     - 88,605 cells
+     - top_v10.rst
+   * - ``top_place_30``
+     - top
+     - placement trial at 018d228 with local tie cells (scratch folder), stopped at the stage's cell report
+     -
+     -
+     -
+     -
+     -
+     - 1,350 tie-low and 22 tie-high cells
+     - top_v10.rst
+   * - ``top_place_32``
+     - top
+     - placement at 299785e (local tie cells), ideal clocks
+     - -21.7
+     - -147
+     -
+     -
+     -
+     - 1,350 + 22 tie cells
+     - top_v10.rst
+   * - ``top_cts_22``
+     - top
+     - clock tree at 299785e, centre move only; placement estimates
+     - -76.0
+     - -2,981
+     - +8.6
+     -
+     -
+     - 315 pads in round 0; 5 clock pins over 55 ps at SS
+     - top_v10.rst
+   * - ``top_route_19``
+     - top
+     - global route at 299785e with M6 straps of 0.576 um every 3.6 um; the stage stopped at its overflow bar
+     -
+     -
+     -
+     - 2,981
+     -
+     -
+     - top_v10.rst

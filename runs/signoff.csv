@@ -15,17 +15,17 @@ llr_tile,timed_endpoints,15278
 llr_tile,wire_length_um,306126
 llr_top,bench_latency_cycles,19
 llr_top,bench_symbols_per_cycle,48
-llr_top,cell_area_um2,12198.7
+llr_top,cell_area_um2,12296.6
 llr_top,core_area_um2,576517
 llr_top,die_area_um2,579927
-llr_top,excepted_endpoints,19535
+llr_top,excepted_endpoints,19542
 llr_top,exceptions,36
-llr_top,hold_slack_ns,-0.062263
+llr_top,hold_slack_ns,-0.082872
 llr_top,max_delays_ns,10.9033
 llr_top,multicycles,3
 llr_top,period_ns,0.9033
-llr_top,power_mw,73.9473
-llr_top,setup_slack_ns,-0.333904
-llr_top,synth_cells,55706
-llr_top,timed_endpoints,48491
-llr_top,wire_length_um,1.83508e+06
+llr_top,power_mw,356.695
+llr_top,setup_slack_ns,-0.145786
+llr_top,synth_cells,56158
+llr_top,timed_endpoints,48666
+llr_top,wire_length_um,1.84664e+06
