@@ -34,12 +34,6 @@ set netlist_cells [count_cells]
 # the default grid, sized for the average cell, made each iteration about twenty times slower
 global_placement -density $target_utilization -pad_left 1 -pad_right 1 -bin_grid_count 256 -timing_driven
 
-# tie cells beside their loads. Synthesis leaves one tie-low and one tie-high cell for the whole top, whose
-# nets reached about 1,350 and 22 pins across the die, with about 15 ns of slew on the tie-low net in flat
-# timing of the final top of 7e7b6de
-repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
-
 # scan chains: the tiles' chains joined with the top's own flops by location, lockup latches where the clock changes
 top_scan_stitch 16 scan_in scan_out $build/1_synth.wrapped.txt $tile_build/3_place.odb $reports/scan_chains.txt
 puts "scan output buffers: [scan_buffer_outputs scan_out]"
