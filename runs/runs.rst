@@ -1337,3 +1337,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      -
      - top_v10.rst
+   * - ``top_route_20``
+     - top
+     - global route at cb5eff1 (M6 straps of 0.576 um every 5.4 um, local tie cells); the stage stopped at its overflow bar
+     -
+     -
+     -
+     - 1,728
+     -
+     - 976 of 1,167 markers at tile 0
+     - top_v10.rst

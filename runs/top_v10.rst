@@ -66,7 +66,7 @@ The clock tree (``top_cts_21``) moved 79 registers to another buffer and 24 buff
 Tie cells
 =========
 
-The top's synthesis leaves one tie-low and one tie-high cell, whose nets reach about 1,350 and 22 pins across the die (the slew at tile 0's tied chain inputs is described under flat timing). The placement stage now runs ``repair_tie_fanout`` after global placement, which gives every tied pin a tie cell within 5 um. A placement of the netlist of 018d228 with it in a scratch folder (``top_place_30``) inserted 1,350 tie-low and 22 tie-high cells and then stopped in the scan stitching: the step that removes a tie cell left without loads had a bracket too many, which only a tie net with a single load reaches, so it had never run. With that mended the same run passed the stitching (16 chains of 3,206 to 3,207 flip-flops, 58 lockup latches) and its repair, and stopped at the stage's cell report, whose synthesis count was missing from the scratch folder. A third run with the count in place was stopped once the placement of the second pass below had started, which runs the same scripts.
+The top's synthesis leaves one tie-low and one tie-high cell, whose nets reach about 1,350 and 22 pins across the die (the slew at tile 0's tied chain inputs is described under flat timing). The placement stage was given ``repair_tie_fanout`` after global placement, which gives every tied pin a tie cell within 5 um (taken out again, see the third pass below). A placement of the netlist of 018d228 with it in a scratch folder (``top_place_30``) inserted 1,350 tie-low and 22 tie-high cells and then stopped in the scan stitching: the step that removes a tie cell left without loads had a bracket too many, which only a tie net with a single load reaches, so it had never run. With that mended the same run passed the stitching (16 chains of 3,206 to 3,207 flip-flops, 58 lockup latches) and its repair, and stopped at the stage's cell report, whose synthesis count was missing from the scratch folder. A third run with the count in place was stopped once the placement of the second pass below had started, which runs the same scripts.
 
 Sign-off of the final top
 =========================
@@ -100,7 +100,7 @@ Flat timing
 
 ``flow/flat_timing.tcl`` in func mode on both final netlists and all thirteen parasitics files: every driver is annotated now that the port loops are gone (8 partly annotated drivers in ``top_signoff_5``'s build). At SS setup is -564.6 ps over 1,935 endpoints, and -175.3 ps through the tiles' pins; hold -2.7 ps. At FF setup is -123.7 ps over 24 endpoints, with the same cause as below, hold -82.9 ps on ``apb_pslverr`` and +3.1 ps through the tiles' pins. Shift mode was not run on this build.
 
-The worst flat paths run inside tile 0, from ``u_distance.square_select_q[0]`` to ``u_stats.stat_sqerr_q[95]``, with a slew of 3,391.9 ps at ``_81789_/Y``, an AOI21x1 with 1.6 fF of load. The delay calculation of its B input (``report_dcalc`` in a scratch session with the same netlists and parasitics) shows an input slew of 15,848 ps at B: B comes from the tile's input buffer of ``stat_in_sqerr[88]``, which the top ties low, and the top's one tie-low cell drives about 1,350 pins across the die on a single net. The tile alone sees its own input transition there and passes. A ``set_case_analysis`` on the tie cells' outputs in the flat session left the figure unchanged (-564.6 ps), so it was not kept. The placement stage now gives each tied pin a tie cell of its own (``repair_tie_fanout``); the flat figure of this build stands with that cause.
+The worst flat paths run inside tile 0, from ``u_distance.square_select_q[0]`` to ``u_stats.stat_sqerr_q[95]``, with a slew of 3,391.9 ps at ``_81789_/Y``, an AOI21x1 with 1.6 fF of load. The delay calculation of its B input (``report_dcalc`` in a scratch session with the same netlists and parasitics) shows an input slew of 15,848 ps at B: B comes from the tile's input buffer of ``stat_in_sqerr[88]``, which the top ties low, and the top's one tie-low cell drives about 1,350 pins across the die on a single net. The tile alone sees its own input transition there and passes. A ``set_case_analysis`` on the tie cells' outputs in the flat session left the figure unchanged (-564.6 ps), so it was not kept. Local tie cells for each tied pin (``repair_tie_fanout``) were tried in the placement and taken out again, since they crowded tile 0's pin edge (third pass below); the flat figure stands with that cause.
 
 The worst path through the tiles' pins, -175.3 ps, is the hub's entry valid trip into tile 1 (``u_resolve.entry_valid[1]`` to ``u_tile_1/u_branch.entry_valid_q``). The sign-off command, which times the tiles by their Liberty views, puts the worst core-clock path at -123.5 ps, so the flat analysis is about 50 ps more pessimistic on the trips into the tiles. That difference was not examined further.
 
@@ -121,4 +121,4 @@ Second and third passes of the next build
 
 On ``top_cts_22``'s tree (placement estimates, SS) 5 clock pins are over 55 ps of slew: the three collection registers of tile 9 that hang on a buffer among tile 8's feed registers (93.5 ps), which the reattachment had mended, and two lockup latches that sit on branch nets of the gated copy clock's tree, 90 to 130 um from its buffers (476.9 ps at ``scan_lockup_10_0``, 344.9 ps at ``scan_lockup_12_0``). In ``top_cts_20`` on the placement of 7e7b6de those latches were under 50 ps; the scan stitching of the new placement puts them elsewhere, and the tree builder leaves them on a branch. Neither was mended in this session.
 
-The global route of ``top_route_19`` overflowed by 2,981 units (M6 1,578, M5 522, M7 384, M3 282, M4 114, M2 101), 1,752 of its 2,139 congestion markers at x and y under 100 um, over and beside tile 0. The M6 straps every 3.6 um, with their via arrays to M5 and M7, are the only change of the routing resources against ``top_route_18``, so the grid goes back to the pitch of 5.4 um with straps of 0.576 um, which keeps the width rule at two thirds of the copper; the drop on it is not checked. The third pass (``make TOP_BUILD=build/llr_top_next top-global-route`` at the commit after 299785e) was started with that grid after the second pass; its result is not part of this record.
+The global route of ``top_route_19`` overflowed by 2,981 units (M6 1,578, M5 522, M7 384, M3 282, M4 114, M2 101), 1,752 of its 2,139 congestion markers at x and y under 100 um, over and beside tile 0. The M6 straps every 3.6 um, with their via arrays to M5 and M7, are the only change of the routing resources against ``top_route_18``, so the grid goes back to the pitch of 5.4 um with straps of 0.576 um, which keeps the width rule at two thirds of the copper; the drop on it is not checked. The third pass (``make TOP_BUILD=build/llr_top_next top-global-route`` at cb5eff1, with that grid) gave the same clock tree (setup -76.0 ps, hold +8.6 ps) and a global route (``top_route_20``) with 1,728 units of overflow (M6 627, M5 449, M3 278, M7 239, M4 77, M2 58), again stopped at the stage's bar, and again 976 of its 1,167 congestion markers over and beside tile 0. With the grid changed back in pitch, what the second and third passes share against the first is the local tie cells: about 1,350 tie-low cells, most of them for tile 0's tied chain inputs, each on its own short net into the same pin edge. So the tie cells, not the M6 pitch, are the likely cause of the overflow at tile 0, and they are taken out of the placement again; the tie-low net's slew in flat timing stays. A tie scheme that shares a cell among a group of neighbouring pins has not been tried, and neither the pitch of 3.6 um alone nor the grid of the head (0.576 um at 5.4 um) without the tie cells has been routed.

@@ -49,10 +49,10 @@ set tile_supply_layer M5
 # joints to the tiles' M5 pins first: M8 and M9 carry no signals and take straps of 2.0 um, the kit's
 # widest, every 6.25 um; M6, which runs only over the tiles, takes 0.576 um every 5.4 um, since the deck
 # allows M6 at most 0.64 um wide (M6.W.2: 365 markers at sign-off with 0.864 um, top_signoff_6, where the
-# drop was 1.89% on VDD and 2.11% on VSS). The same copper in 0.576 um straps every 3.6 um left 2,981 units
-# of global-route overflow, 1,578 on M6 (top_route_19). M7 stays at 0.288 um: at 0.576 um the global
-# route of the placement rose from 397 to 892 units of overflow, 418 of them in the west strip, mostly on
-# M3 and M5 (top_route_global_15); with M7 unchanged it gave 474 (top_route_global_16).
+# drop was 1.89% on VDD and 2.11% on VSS). The same copper in 0.576 um straps every 3.6 um was routed only
+# together with local tie cells, which crowded tile 0 (top_route_19). M7 stays at 0.288 um: at 0.576 um
+# the global route of the placement rose from 397 to 892 units of overflow, 418 of them in the west strip,
+# mostly on M3 and M5 (top_route_global_15); with M7 unchanged it gave 474 (top_route_global_16).
 set rail_width 0.018
 set strap(M6) {width 0.576 pitch 5.4 offset 2.7}
 set strap(M7) {width 0.288 pitch 10.8 offset 2.7}

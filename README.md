@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top, built by `make` at commit 7e7b6de and taken through the ECO stage again at a0fc80b (`top_eco_4`), gives SIGNOFF FAIL with 20 checks passed in a full `signoff run` (`top_signoff_6`, `runs/top_v10.rst`). Its netlist is equivalent to the RTL, LVS traces no short and the static drop is 1.89% on VDD and 2.11% on VSS against 2.5%; those checks failed in that run only on pending rows whose faults were mended, and passed when run again (`top_signoff_7`). The project's scan shift simulation passes through every chain of both levels on the same databases. Open at the top are setup (-123.5 ps in the hub's first divider, -145.8 ps on the APB response path), hold at FF (-82.9 ps on `apb_pslverr`), 35 clock pins over the slew limit, 65 signal pins over the slew limit, 365 DRC markers of the M6 width rule on the power straps, and 3 routing violations. The repository's head holds the fixes for the next build of the top, which this build does not contain: the APB response decode taken from registers, the derivation's mantissa index held so that synthesis keeps it, clock-tree buffers moved to their registers, local tie cells and M6 straps within the deck's width limit. Builds of the top from them have reached the global route: 333 units of overflow on the first pass (`top_route_18`) and 2,981 on the second, whose M6 straps every 3.6 um are taken back (`top_route_19`); a third pass with 0.576 um straps at the former pitch was started after these records were written and has no result here. None has been detail-routed or signed off (`runs/top_v10.rst`).
+The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top, built by `make` at commit 7e7b6de and taken through the ECO stage again at a0fc80b (`top_eco_4`), gives SIGNOFF FAIL with 20 checks passed in a full `signoff run` (`top_signoff_6`, `runs/top_v10.rst`). Its netlist is equivalent to the RTL, LVS traces no short and the static drop is 1.89% on VDD and 2.11% on VSS against 2.5%; those checks failed in that run only on pending rows whose faults were mended, and passed when run again (`top_signoff_7`). The project's scan shift simulation passes through every chain of both levels on the same databases. Open at the top are setup (-123.5 ps in the hub's first divider, -145.8 ps on the APB response path), hold at FF (-82.9 ps on `apb_pslverr`), 35 clock pins over the slew limit, 65 signal pins over the slew limit, 365 DRC markers of the M6 width rule on the power straps, and 3 routing violations. The repository's head holds the fixes for the next build of the top, which this build does not contain: the APB response decode taken from registers, the derivation's mantissa index held so that synthesis keeps it, clock-tree buffers moved to their registers and M6 straps within the deck's width limit. Builds of the top with them have reached the global route: 333 units of overflow on the first pass (`top_route_18`), and 2,981 and 1,728 on two passes that also had a tie cell for every tied pin (`top_route_19`, `top_route_20`), most of it at tile 0's pin edge, so the local tie cells are taken out again. The head's exact combination has not been routed, and none of these builds has been detail-routed or signed off (`runs/top_v10.rst`).
 
 ![routed tile](runs/tile_route_4.png)
 
@@ -24,7 +24,7 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes; top: 1.89% on VDD and 2.11% on VSS with the resized grid (M6 straps of 0.864 um, which break the M6 width rule; the head's 0.576 um straps at the same pitch are not yet checked) | `tile_signoff_13`, `top_signoff_6` |
 | skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; top `clk` 235.2 ps SS, 177.4 ps TT, 146.9 ps FF, insertion 1,007.5 ps at SS (mean); `pclk` 66.4 ps at SS; the command's own port-skew items pass at every corner | `tile_route_5`; `top_eco_4` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`); `top_signoff_6` |
 | layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5 with no violations; top routed on M2-M7, no violations after the detailed route, 300 in the router's count after the ECO's re-route, 3 in the sign-off check | `tile_route_6`, `top_route_17`, `top_eco_4`, `top_signoff_6` |
-| top global-route overflow | none before detailed routing | 100 units on the build of 7e7b6de (south strip's east end, clock entry, channel between tiles 9 and 10); 333 on the next build's first pass, 159 of them at the south strip's east end; 2,981 with M6 straps every 3.6 um, most over tile 0 | `top_route_16`, `top_route_18`, `top_route_19` |
+| top global-route overflow | none before detailed routing | 100 units on the build of 7e7b6de (south strip's east end, clock entry, channel between tiles 9 and 10); 333 on the next build's first pass, 159 of them at the south strip's east end; 2,981 and 1,728 with local tie cells, most at tile 0 | `top_route_16`, `top_route_18`, `top_route_19`, `top_route_20` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 56,158 at sign-off's synthesis count (56,361 in the next build) | synthesis, `top_signoff_6` |
 | power at TT | | tile 23.44 mW, top 356.7 mW with its twelve tiles, on the bench's workload | `tile_signoff_13`, `top_signoff_6` |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 checks; top: SIGNOFF FAIL, 20 checks pass, see the open items | `tile_signoff_13`, `top_signoff_6` |
@@ -39,7 +39,7 @@ The first pass found and mended five faults of the flow that only a routed top s
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's setup: the hub's first divider, whose 16 by 22 bit product runs in one cycle (about 830 ps of logic at SS, -123.5 ps at sign-off), and the APB response path (-145.8 ps), whose decode is now registered but not yet built; flat timing puts the hub's trip into tile 1 at -175.3 ps, about 50 ps below the command's figure with the tiles' Liberty views, and its worst paths (-564.6 ps) lie inside tile 0 behind the single tie-low net, which the placement now replaces by local tie cells (`runs/top_v10.rst`);
+- the top's setup: the hub's first divider, whose 16 by 22 bit product runs in one cycle (about 830 ps of logic at SS, -123.5 ps at sign-off), and the APB response path (-145.8 ps), whose decode is now registered but not yet built; flat timing puts the hub's trip into tile 1 at -175.3 ps, about 50 ps below the command's figure with the tiles' Liberty views, and its worst paths (-564.6 ps) lie inside tile 0 behind the single tie-low net; local tie cells for every tied pin crowded tile 0's pin edge and were taken out again (`runs/top_v10.rst`);
 - the top's hold at FF, -82.9 ps on `apb_penable` to `apb_pslverr`, which the ECO's hold repair could not pad while the same port missed setup, and -8.1 ps on 12 endpoints from `sample_valid`; after the clock tree of the next build hold is +8.0 ps (`top_cts_21`);
 - the top's global-route overflow, 100 units on the build of 7e7b6de (`top_route_16`) and 333 on the first pass of the next build (`top_route_18`), most at the south strip's east end beside the hub, where the ECO's router also left its violations and the tap pads stand (434 against 241; 315 on the second pass without the reattachment of far clock registers, which is taken out again);
 - the ECO stage: its detailed router stops once at a pin without an access point (DRT-1231, the same pin in `top_eco_3` and `top_eco_4`), which costs a second full pass of about 50 minutes, and its hold repair added only 3 delay cells (`top_eco_4`);
