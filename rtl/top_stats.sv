@@ -28,15 +28,26 @@ module top_stats (
   output logic [223:0]  shadow_var
 );
 
-  // R_C = ceil(32768 / C) for C = 1 to 96
-  function automatic logic [2047:0] reciprocal_table();
-    reciprocal_table = '0;
+  // R_C = ceil(32768 / C) for C = 1 to 96, held as its nine radix-4 Booth digits, so that the digits are
+  // looked up with the count and their encoding is off the product's path. Digit j of R_C is
+  // -2 r[2j+1] + r[2j] + r[2j-1] with r[-1] = 0; for count C the table holds {neg, two, one}, 27 bits:
+  // one for a digit of magnitude 1, two for magnitude 2, neg for a negative digit. Count 0 gives digits 0.
+  function automatic logic [3455:0] booth_table();
+    logic [17:0] reciprocal;
+    logic [2:0]  window;
+    booth_table = '0;
     for (int count = 1; count <= 96; count++) begin
-      reciprocal_table[16*count +: 16] = 16'((32768 + count - 1) / count);
+      reciprocal = 18'((32768 + count - 1) / count);
+      for (int j = 0; j < 9; j++) begin
+        window = {reciprocal[2*j+1], reciprocal[2*j], (j == 0) ? 1'b0 : reciprocal[2*j-1]};
+        booth_table[27*count + j] = window[1] ^ window[0];
+        booth_table[27*count + 9 + j] = (window == 3'b011) || (window == 3'b100);
+        booth_table[27*count + 18 + j] = window[2] && !(window[1] && window[0]);
+      end
     end
   endfunction
 
-  localparam logic [2047:0] RECIPROCAL_TABLE = reciprocal_table();
+  localparam logic [3455:0] BOOTH_TABLE = booth_table();
 
   logic        phase;
   logic [5:0]  load_hold;
@@ -127,10 +138,15 @@ module top_stats (
     logic [21:0]        sqerr_next;
     logic signed [15:0] sum;
     logic [21:0]        sqerr;
-    logic [15:0]        reciprocal;
-    logic signed [16:0] reciprocal_signed;
+    logic [8:0]         digit_one;
+    logic [8:0]         digit_two;
+    logic [8:0]         digit_neg;
     logic               nonzero;
-    logic signed [32:0] mean_product;
+    logic [8:0][32:0]   mean_term;
+    logic [8:0][37:0]   error_term;
+    logic [32:0]        mean_correction;
+    logic [37:0]        error_correction;
+    logic [32:0]        mean_product;
     logic [37:0]        error_product;
     logic [19:0]        result_mean;
     logic [22:0]        result_error;
@@ -153,7 +169,7 @@ module top_stats (
       odd_sqerr <= total_sqerr[2*i+1];
     end
 
-    // the reciprocal is looked up in the cycle that writes the batch, to keep it off the product's path
+    // the reciprocal's digits are looked up in the cycle that writes the batch, to keep them off the product's path
     assign count = phase ? total_count[2*i] : odd_count;
     assign sum_next = phase ? total_sum[2*i] : odd_sum;
     assign sqerr_next = phase ? total_sqerr[2*i] : odd_sqerr;
@@ -169,12 +185,38 @@ module top_stats (
     always_ff @(posedge clk) begin
       sum <= sum_next;
       sqerr <= sqerr_next;
-      reciprocal <= RECIPROCAL_TABLE[16*count +: 16];
+      {digit_neg, digit_two, digit_one} <= BOOTH_TABLE[27*count +: 27];
     end
 
-    assign reciprocal_signed = {1'b0, reciprocal};
-    assign mean_product = sum * reciprocal_signed;
-    assign error_product = sqerr * reciprocal;
+    // products S x R_C (33-bit signed) and E x R_C (38 bits) as sums of the digits' partial products,
+    // each a multiple of 0, 1 or 2, inverted for a negative digit with the +1 in the correction word
+    for (genvar j = 0; j < 9; j++) begin : g_digit
+      logic [16:0] mean_multiple;
+      logic [22:0] error_multiple;
+
+      assign mean_multiple = digit_one[j] ? {sum[15], sum} : (digit_two[j] ? {sum, 1'b0} : 17'd0);
+      assign error_multiple = digit_one[j] ? {1'b0, sqerr} : (digit_two[j] ? {sqerr, 1'b0} : 23'd0);
+      assign mean_term[j] = 33'(({{16{mean_multiple[16]}}, mean_multiple} ^ {33{digit_neg[j]}}) << (2*j));
+      assign error_term[j] = 38'(({15'd0, error_multiple} ^ {38{digit_neg[j]}}) << (2*j));
+    end
+
+    always_comb begin
+      mean_correction = '0;
+      error_correction = '0;
+      for (int j = 0; j < 9; j++) begin
+        mean_correction[2*j] = digit_neg[j];
+        error_correction[2*j] = digit_neg[j];
+      end
+    end
+
+    always_comb begin
+      mean_product = mean_correction;
+      error_product = error_correction;
+      for (int j = 0; j < 9; j++) begin
+        mean_product = mean_product + mean_term[j];
+        error_product = error_product + error_term[j];
+      end
+    end
 
     // quotients, unclamped; the even bin's result moves on at ph = 1, keeping the enable off the
     // product's path
@@ -187,7 +229,7 @@ module top_stats (
     end
 
     always_ff @(posedge clk) begin
-      result_mean <= 20'(mean_product >>> 13);
+      result_mean <= 20'($signed(mean_product) >>> 13);
       result_error <= 23'(error_product >> 15);
     end
 
