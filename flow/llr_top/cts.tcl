@@ -79,6 +79,42 @@ foreach inst [$block getInsts] {
   incr leaf_moves
 }
 puts "tree buffers moved to their registers' centre: $leaf_moves"
+
+# clock pins that are still far down a long branch get a tree buffer beside the branch's driver, one for each net.
+# Two lockup latches on branch nets of the gated copy clock's tree, 90 to 130 um from its buffers, had
+# 476.9 and 344.9 ps of slew at SS, and three gather registers of tile 9 on a buffer 107 um away 93.5 ps
+# (top_cts_22, placement estimates), against the clock slew limit of 60 ps at TT.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set far_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 50.0} {
+    lappend far_pins [list $pin $slew]
+  }
+}
+set far_nets [dict create]
+foreach entry $far_pins {
+  lassign $entry pin slew
+  dict lappend far_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set far_buffers 0
+dict for {name pins} $far_nets {
+  set driver ""
+  foreach other [[$block findNet $name] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_far_$far_buffers -net_name clk_far_net_$far_buffers
+  puts [format "  %-40s %3d pins, first %s, buffer clk_far_%d" $name [llength $pins] [get_full_name [lindex $pins 0]] $far_buffers]
+  incr far_buffers
+}
+puts "clock pins over 50 ps of slew: [llength $far_pins], on [dict size $far_nets] nets, given $far_buffers buffers"
 puts "cells moved off the eastern tiles: [cells_to_channels]"
 detailed_placement
 

@@ -30,6 +30,56 @@ proc count_cells {} {
 }
 set netlist_cells [count_cells]
 
+# tie cells by groups of a tile's pins. Synthesis leaves one tie-low cell for the whole top, whose net
+# reached 1,329 pins, 640 of them the chain inputs of each of tiles 0 and 11, with about 15 ns of slew in
+# flat timing of the final top of 7e7b6de; one tie cell for each pin crowded tile 0's pin edge and left
+# 1,728 units of global-route overflow (top_route_20). Here each run of 32 neighbouring pins of one tile
+# gets a tie cell of its own, placed by the global placer; the few other tied pins keep the shared cell.
+proc split_tie_net {group_size} {
+  set block [ord::get_db_block]
+  set created 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} continue
+    set pins [dict create]
+    foreach iterm [[$output getNet] getITerms] {
+      set tile [$iterm getInst]
+      # the tiles' scan inputs are left to the scan stitching
+      if {![[$tile getMaster] isBlock] || [string match scan_* [[$iterm getMTerm] getName]]} continue
+      set box [$iterm getBBox]
+      dict lappend pins [$tile getName] [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $iterm]
+    }
+    set output_pin [[$output getMTerm] getName]
+    dict for {tile members} $pins {
+      if {[llength $members] < $group_size} continue
+      # along the edge: by x, then by y (lsort is stable)
+      set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+      for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+        set name [string tolower [string range [$master getName] 0 4]]_${tile}_[expr {$first / $group_size}]
+        set cell [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm $output_pin] connect $net
+        foreach member [lrange $members $first [expr {$first + $group_size - 1}]] {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr created
+      }
+    }
+  }
+  return $created
+}
+puts "tie cells for groups of tile pins: [split_tie_net 32]"
+global_connect
+
 # global placement of the top's own cells around the fixed tiles; bins of about 3.6 x 2.1 um, since
 # the default grid, sized for the average cell, made each iteration about twenty times slower
 global_placement -density $target_utilization -pad_left 1 -pad_right 1 -bin_grid_count 256 -timing_driven
