@@ -217,6 +217,13 @@ foreach net [lsort -unique $guarded] {
   $net setDoNotTouch 0
 }
 
+# 4. slews and capacitances on the routed wires. The global-route stage repairs them on its own estimates;
+# routed, 65 pins were over the kit's 320 ps at SS, worst 479.8 ps on buffers of that repair on long wires
+# (top_signoff_6). The chain-hop repeaters stay as they are.
+repair_design -slew_margin 10
+note [format "after slew repair: setup at SS %.1f ps, hold at FF %.1f ps" [sta::worst_slack -max -corner slow] \
+  [sta::worst_slack -min -corner fast]]
+
 # only the new cells move when legalizing
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
