@@ -224,9 +224,12 @@ repair_design -slew_margin 10
 note [format "after slew repair: setup at SS %.1f ps, hold at FF %.1f ps" [sta::worst_slack -max -corner slow] \
   [sta::worst_slack -min -corner fast]]
 
-# only the new cells move when legalizing
+# only the new cells move when legalizing, and those that the slew repair resized: locked, two resized
+# inverters overlapped and stopped the stage (DPL-0033) on the routed Booth-digit build
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && \
+      [regsub {_(L|R|SL)$} [lindex [dict get $before $name] 0] {}] eq [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
     $inst setPlacementStatus LOCKED
   }
 }
