@@ -1347,3 +1347,73 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      -
      - 976 of 1,167 markers at tile 0
      - top_v10.rst
+   * - ``top_place_33``
+     - top
+     - placement at d7ad6d1 (build llr_top_next), ideal clocks
+     - -27.6
+     - -175
+     -
+     -
+     -
+     -
+     - top_v11.rst
+   * - ``top_place_34``
+     - top
+     - placement with the Booth-digit dividers and tie cells by groups (0092ba2, f39b10e), ideal clocks
+     - -0.5
+     - -1
+     -
+     -
+     -
+     - 40 tie cells for 1,280 chain inputs
+     - top_v11.rst
+   * - ``top_cts_23``
+     - top
+     - clock tree at d7ad6d1; placement estimates
+     - -91.8
+     - -4,827
+     - +8.0
+     -
+     -
+     -
+     - top_v11.rst
+   * - ``top_cts_24``
+     - top
+     - clock tree with the far-pin buffers (f39b10e); placement estimates
+     - -86.0
+     - -2,910
+     - +9.4
+     -
+     -
+     - 3 far-pin buffers for 4 pins
+     - top_v11.rst
+   * - ``top_route_21``
+     - top
+     - global route at d7ad6d1
+     - -194.3
+     - -16,840
+     - -21.8
+     - 262
+     -
+     -
+     - top_v11.rst
+   * - ``top_route_22``
+     - top
+     - global route of the Booth-digit build
+     - -119.5
+     - -10,450
+     - -5.1
+     - 132
+     -
+     - 124 markers, 100 at the south strip's east end
+     - top_v11.rst
+   * - ``top_route_23``
+     - top
+     - detailed route of the Booth-digit build at 3c59cfa, extracted
+     - -173.8
+     - -27,898
+     - -31.6
+     -
+     - 0
+     - cell area 137,771 (tiles included)
+     - top_v11.rst
