@@ -62,7 +62,7 @@ at FF. This path collected four of them, two on the input's net for the register
 output side for the register paths into the port. A trial on the global-route database replaced the delay
 cells off the port nets by chains of ``BUFx2`` that gave their hold back: the first replacement went from
 -71.6 to -61.2 ps, the second back to -71.6 ps, so the trial was not put into the flow. The path stays open;
-its likely cure is a response that does not pass ``apb_penable`` through logic shared with register paths.
+A trial in the RTL took the access phase from a register (set after a setup phase or a waiting access, so that no APB input reaches ``apb_pready`` or ``apb_pslverr``); the bench's ``apb_reset`` run failed on it at APB cycle 61, where ``apb_psel`` drops with ``presetn`` in the middle of a waiting command and the specification still gives ``apb_pready`` high for that cycle, since the APB domain's reset takes effect a cycle later. The trial was taken back. Such a change needs the specification's behaviour for an access abandoned at reset to change with it, in the model and the cases as well.
 
 Detailed route
 ==============
@@ -72,7 +72,7 @@ Detailed route
 peak); the stage ran from 10:36 to 12:45. Extracted, setup is -173.8 ps at SS (TNS -27.9 ns), the trip from
 tile 1's collection registers to its gather registers across the clock trunk's two legs, which the ECO
 stage's tap padding re-balances from the extracted arrivals; hold is -31.6 ps at FF; ``apb_penable`` to
-``apb_pslverr`` -62.1 ps. The picture ``runs/top_v11_route.png`` is the routed database.
+``apb_pslverr`` -62.1 ps. The picture ``runs/top_v11_route.png`` is the routed database. On the same extracted parasitics (a query script in OpenROAD on ``5_route.odb`` and ``5_route.spef``, not committed), the worst path into the dividers' product registers is -66.9 ps (``result_error``) and -44.0 ps (``result_mean``), against -123.5 ps into ``result_error`` on the final top of ``top_eco_4``; the paths out of them miss by up to 23.7 ps, so the update loop behind the dividers is about as tight.
 
 The ECO stage's first attempt stopped at its placement check (DPL-0033): the new slew repair found 90 slew
 violations, inserted 87 buffers and resized 2 inverters (setup -122.2 ps, hold +5.1 ps after it), and the

@@ -53,7 +53,7 @@ Open, each with its figure in `signoff/pending`:
 
 ## Running it
 
-The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit dfa77c3, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 9 minutes beside one clock-tree build (and so on 299785e). A run of 299785e beside the top's sign-off and two flow stages failed once in the command's mutant runner (`Text file busy` when it started a bench script) and passed on the next run; that fault was not seen again.
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit d31790b, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 11 minutes beside the top's ECO stage (and so on dfa77c3 before it). A run of 299785e beside the top's sign-off and two flow stages failed once in the command's mutant runner (`Text file busy` when it started a bench script) and passed on the next run; that fault was not seen again.
 
 `make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. The top signed off on in `top_signoff_6` was built by `make` from synthesis to its routed database at commit 7e7b6de, and its ECO and final stages by `make` at a0fc80b; with the changes committed since, `make` rebuilds the top from its synthesis. The whole `make signoff` has not been run in one go on these builds: the tile's sign-off comes from `tile_signoff_13`, the top's from `top_signoff_6`, and the project's own checks were run one at a time on the same databases (`runs/top_v10.rst`). Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make tile-swap`, `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
