@@ -26,7 +26,7 @@ The changes
   (40 cells, for the 640 chain inputs of each of tiles 0 and 11), placed by the global placer; the tiles'
   scan inputs and the top's own tied pins keep the shared cell. It replaces the single cell whose net
   reached 1,329 pins, and the cell for each pin of ``top_route_19`` and ``top_route_20``.
-  On the routed database (``top_route_23``, extracted, SS) the worst slew at a tied pin is 1,769.1 ps, at ``u_tile_0/stat_in_sum[155]``, against about 15.8 ns on the single net of the final top of ``top_eco_4``: smaller, but a ``TIELOx1`` still drives too long a wire there, so flat timing will still see slow constants into tile 0's chain adder. Tile 0's chain inputs lie on its western edge, 2.2 um from the die's edge, with no row beside them, so the placer put all twenty of its tie cells in the south strip at y of about 17 um, up to about 80 um below their pins (``tielo_u_tile_0_10`` at 3.1, 17.0 um for pins at y 70.0 to 74.8 um); tile 11's stand beside their pins. A buffer behind each of tile 0's tie cells, to drive the wire up the edge, is the next step.
+  On the routed database (``top_route_23``, extracted, SS) the worst slew at a tied pin is 1,769.1 ps, at ``u_tile_0/stat_in_sum[155]``, against about 15.8 ns on the single net of the final top of ``top_eco_4``: smaller, but a ``TIELOx1`` still drives too long a wire there, so flat timing will still see slow constants into tile 0's chain adder. Tile 0's chain inputs lie on its western edge, 2.2 um from the die's edge, with no row beside them, so the placer put all twenty of its tie cells in the south strip at y of about 17 um, up to about 80 um below their pins (``tielo_u_tile_0_10`` at 3.1, 17.0 um for pins at y 70.0 to 74.8 um); tile 11's stand beside their pins. A trial placement with a ``BUFx4f`` behind each tie cell (kept from repair by a do-not-touch mark, since the placement's repair otherwise took the 40 buffers out) gave 2,370.3 ps at the same pin on placement estimates, against 1,716.0 ps without it: each of the tile's chain inputs loads its driver with 5.6 fF at SS (``llr_tile_SS.lib``), so 32 of them and the wire up the edge are too much for either cell. The trial was not kept. Smaller groups would need more wires in the 2.2 um between tile 0 and the die's edge; the constant's slew matters only to the flat timing script, which reads it as a transition.
 - **Far clock pins** (f39b10e). After the tree, clock pins over 50 ps of slew at SS get a tree buffer
   beside their branch's driver, one for each net: 3 buffers for 4 pins in this build (two collection
   registers of tile 9, and ``scan_lockup_12_0`` on the shadow clock's tree).
