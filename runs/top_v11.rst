@@ -80,3 +80,15 @@ violations, inserted 87 buffers and resized 2 inverters (setup -122.2 ps, hold +
 two resized cells, locked in place with the unchanged ones, overlapped their neighbours. Cells that change
 footprint are now left free to move (the commit after 3c59cfa), and the stage was started again from the
 routed database. Its result, the final stage and a sign-off run of this build are not part of this record.
+
+Open for the next build
+=======================
+
+- The APB path from ``apb_penable`` to ``apb_pslverr`` (above): a response that no APB input reaches, with the specification's
+  behaviour for an access abandoned at reset changed to match, in the model and the cases.
+- The global-route overflow at the south strip's east end beside the hub (100 of 124 markers of ``top_route_22``), where the
+  tap pads of the eastern leg and the LLR gather trips meet.
+- The ECO's router stopped again at a scan enable pin without access (``u_stats.g_segment[2].acc_sqerr[4]``, DRT-1231) and
+  started its second attempt; opening the scan enable nets of flip-flops beside new cells before the first attempt would
+  save about 20 minutes.
+- The slow constants into tile 0's chain inputs in flat timing (above).
