@@ -1417,3 +1417,13 @@ One row for each run that decided something. Timing is at SS for setup (scan fli
      - 0
      - cell area 137,771 (tiles included)
      - top_v11.rst
+   * - ``top_eco_5``
+     - top
+     - ECO at 73a4533 on top_route_23 and the final stage, extracted
+     - -136.3
+     - -6,162
+     - -4.7
+     -
+     - 11,022 (router's own)
+     - 87,727 cells, 14.9% SLVT
+     - top_v11.rst

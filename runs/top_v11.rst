@@ -78,8 +78,52 @@ stage's tap padding re-balances from the extracted arrivals; hold is -31.6 ps at
 The ECO stage's first attempt stopped at its placement check (DPL-0033): the new slew repair found 90 slew
 violations, inserted 87 buffers and resized 2 inverters (setup -122.2 ps, hold +5.1 ps after it), and the
 two resized cells, locked in place with the unchanged ones, overlapped their neighbours. Cells that change
-footprint are now left free to move (the commit after 3c59cfa), and the stage was started again from the
-routed database. Its result, the final stage and a sign-off run of this build are not part of this record.
+footprint are now left free to move (73a4533), and the stage was started again from the routed database.
+
+ECO and final stage
+===================
+
+``make TOP_BUILD=build/llr_top_booth top-final`` at 73a4533 ran the ECO stage (``top_eco_5``,
+``reports/eco.txt``) and the final stage::
+
+    routed                  setup -173.8 ps (TNS -27.9 ns), hold -31.6 ps at FF
+    taps padded again       144 pads; mean leaf arrivals 904.5 to 1,070.6 ps at SS before,
+                            1,061.4 to 1,086.9 ps after the ECO
+    port buffers            23, among them apb_pready, presetn and scan_en
+    threshold swaps         1,192 (292 other changes taken back); setup -122.2 ps (TNS -8.1 ns)
+    hold repair             236 nets kept from it; 530 delay cells; hold +5.1 ps at FF on the estimates
+    slew repair             90 violations, 87 buffers, 2 cells resized
+    re-route                784 cells added, 1,437 nets opened; DRT-1231 on the scan enable pin of
+                            u_stats.g_segment[2].acc_sqerr[4] in the first attempt's iteration 0, whose
+                            net was opened too; the second attempt went from 24,101 violations to
+                            11,022 by its fifth iteration and stayed there to its sixteenth
+
+The 11,022 router violations (5,226 shorts, 3,190 end-of-line keep-outs, 953 spacings, 861 cut spacings)
+lie along the south strip at y under 50 um from x 550 um to the hub (over 3,000) and up the eastern leg's
+strip at x 850 to 900 um; VDD and VSS are the nets most named. The former ECO on a routed database with
+100 units of overflow left 300 (``top_eco_4``); this one re-routed 1,437 nets against 943 in strips that
+were already full, and its routed result is not usable for sign-off. The stage's own count is the figure
+here; the routing and drc checks of ``signoff`` were not run on it.
+
+The final stage (``reports/final_timing.txt``, extracted parasitics) gives setup -136.3 ps at SS (TNS
+-6.2 ns) and hold -4.7 ps at FF (TNS -48 ps), 87,727 cells, 14.9% SLVT (``tests/targets/vt_share.tcl``:
+pass at both levels, the tile 28.0%). The worst setup paths are the hub's trips into tiles 0 and 1 (entry
+valid -136.3 ps, table load -127.0 and -123.4 ps, entry state -115.7 ps), then a variance step of bin 10
+(-93.4 ps); no divider path is among them. ``apb_penable`` to ``apb_pslverr`` is -22.4 ps. The worst hold
+is ``sample_valid`` to the input valid registers, -4.7 ps. ``flow/clock_report.tcl``: port-register skew of
+``clk`` 189.2, 140.7 and 114.9 ps at SS, TT and FF (235.2, 177.4 and 146.9 on ``top_eco_4``), of ``pclk``
+57.5, 43.2 and 35.7 ps (66.4, 50.1 and 41.5), against 30 ps (``tests/targets/clock_targets.tcl`` fails).
+``runs/top_v11_final.png`` is the final database.
+
+On the same final database (``build/llr_top`` pointed at this build): the scan shift simulation passes through
+every chain of both levels (``tests/scan_shift/run.sh``: the top's 16 chains of 3,210 flip-flops with 6,421
+random bits each in Verilator, the tile's 4 chains in Icarus, 0 failing checks). Flat timing across the hierarchy
+(``flow/flat_timing.tcl``, func mode at SS only) gives setup -185.5 ps over 1,281 endpoints and hold +6.4 ps;
+the worst paths are now real ones, the hub's entry state and entry valid trips into tiles 1 and 0 (-185.5 and
+-180.0 ps), and no longer the tie-low net's transition (-564.6 ps on ``top_eco_4``); through the tiles' pins
+setup -185.5 ps, hold +35.1 ps. The FF corner and the shift mode of flat timing were not run on this build.
+A ``signoff run --only slack,clocks,electrical`` on it was started after the final stage; its result is not in
+this record.
 
 Open for the next build
 =======================
