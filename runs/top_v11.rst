@@ -52,7 +52,7 @@ marker is left at tile 0: of the 124 markers of ``top_route_22``, 100 lie in the
 50 um and x 700 to 850 um, at its east end beside the hub, where ``top_route_18`` had most of its 333 units,
 and 19 at the east edge at y 300 to 400 um. The 132 units were not brought to none before the detailed
 route, against the rule of starting it with none: a placement pass for the strip's east end would have
-taken the time that the route and ECO needed in this session, and the last build with about that overflow
+taken the time that the route and ECO needed, and the last build with about that overflow
 (100 units, ``top_route_16``) routed with no violation.
 
 The worst APB path at the global route is ``apb_penable`` to ``apb_pslverr``, -71.6 ps at SS with 39.8 ps
