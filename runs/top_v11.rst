@@ -122,8 +122,21 @@ random bits each in Verilator, the tile's 4 chains in Icarus, 0 failing checks).
 the worst paths are now real ones, the hub's entry state and entry valid trips into tiles 1 and 0 (-185.5 and
 -180.0 ps), and no longer the tie-low net's transition (-564.6 ps on ``top_eco_4``); through the tiles' pins
 setup -185.5 ps, hold +35.1 ps. The FF corner and the shift mode of flat timing were not run on this build.
-A ``signoff run --only slack,clocks,electrical`` on it was started after the final stage; its result is not in
-this record.
+``signoff run signoff/llr_top.toml --only slack,clocks,electrical -j 8`` on it (``top_signoff_8``, 41 minutes; the
+other checks were not run, so the result is SIGNOFF PARTIAL, not signed off)::
+
+    slack        33 of 36 items pass; setup at SS -136.3 ps, entry valid into tile 0, 411 of 19,380 endpoints
+                 (7.0 ns in all); output setup -22.4 ps, apb_penable to apb_pslverr, in func and shift;
+                 hold passes at every corner and mode (+0.06 ps)
+    clocks       14 of 16 pass; 1 of 9,759 clock pins over 60 ps at TT, scan_lockup_12_0 at 60.7 ps, in func
+                 and shift; port skew passes
+    electrical   7 of 13 pass; 20 pins over the 320 ps slew limit at SS (8 at TT, 7 at FF), worst 492.8 ps at
+                 wire56751/A and 443.4 ps at wire56727/A
+
+Against ``top_signoff_6``, hold went from -82.9 ps to a pass, clock pins over the limit from 35 to 1 and signal
+pins from 65 to 20 at SS; setup went from -123.5 ps in the divider to -136.3 ps on the hub's trips into the
+western tiles, and the APB response from -145.8 to -22.4 ps. The slew misses are on ``wire*`` buffers of the
+global-route stage's repair that the ECO's slew repair did not reach or that its re-route lengthened.
 
 Open for the next build
 =======================

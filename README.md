@@ -2,7 +2,7 @@
 
 Ekibastuz-LLR is the PAM4 soft-decision slicer and LLR generator of one receive lane at 53.125 GBd. It slices 48 symbols in every cycle of a 1.107 GHz core clock against four speculative threshold sets (a one-tap DFE folded into the slicer), resolves the DFE branch across the lane, and gives two 5-bit max-log LLRs and a Gray-coded decision for each symbol. A noise model of 16 bins (previous level by current level) adapts each bin's mean and variance from the decided symbols, and derives the thresholds, inverse variances and LLR factor from them. It is built in ASAP7 as twelve copies of one hardened tile (`llr_tile`) under a top partition (`llr_top`) on an L-shaped outline.
 
-The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top, built by `make` at commit 7e7b6de and taken through the ECO stage again at a0fc80b (`top_eco_4`), gives SIGNOFF FAIL with 20 checks passed in a full `signoff run` (`top_signoff_6`, `runs/top_v10.rst`). Its netlist is equivalent to the RTL, LVS traces no short and the static drop is 1.89% on VDD and 2.11% on VSS against 2.5%; those checks failed in that run only on pending rows whose faults were mended, and passed when run again (`top_signoff_7`). The project's scan shift simulation passes through every chain of both levels on the same databases. Open at the top are setup (-123.5 ps in the hub's first divider, -145.8 ps on the APB response path), hold at FF (-82.9 ps on `apb_pslverr`), 35 clock pins over the slew limit, 65 signal pins over the slew limit, 365 DRC markers of the M6 width rule on the power straps, and 3 routing violations. The repository's head holds the fixes for the next build of the top, which this build does not contain: the APB response decode taken from registers, the derivation's mantissa index held so that synthesis keeps it, clock-tree buffers moved to their registers and M6 straps within the deck's width limit. Builds of the top with them have reached the global route: 333 units of overflow on the first pass (`top_route_18`), and 2,981 and 1,728 on two passes that also had a tie cell for every tied pin (`top_route_19`, `top_route_20`), most of it at tile 0's pin edge, so the local tie cells are taken out again. The head's exact combination of those reached the global route with 262 units (`top_route_21`). With the dividers' reciprocal held as Booth digits, the tie-low net split into cells for groups of 32 tile pins and far clock pins given their own tree buffer, the next build reached it with 132 units, none at tile 0 (`top_route_22`, setup -119.5 ps), and routed with no violation (`top_route_23`: setup -173.8 ps on a trip across the clock trunk's legs before the ECO's tap padding, hold -31.6 ps, `apb_penable` to `apb_pslverr` -62.1 ps). Its ECO stage (`top_eco_5`) brought setup to -136.3 ps (the hub's trips into tiles 0 and 1; no divider path among the worst), `apb_penable` to `apb_pslverr` to -22.4 ps and hold to -4.7 ps at FF, but its re-route of 1,437 nets stopped at 11,022 router violations in the full strips, so that final database is not fit for sign-off; the scan shift passes on it, the SLVT share is 14.9%, and flat timing at SS gives -185.5 ps on the same trips with the tie-low artifact gone. It has not been signed off (`runs/top_v11.rst`, `runs/top_v11_final.png`). `build/llr_top` now holds that build; the figures of `top_signoff_6` above are from the former one.
+The design is **not signed off** as a whole. The tile signs off: on its final database, rebuilt from the committed files on a new build machine, `signoff run` gives SIGNOFF PASS with 26 checks passed (`tile_signoff_13`: setup +9.6 ps, hold +0.4 ps). The top, built by `make` at commit 7e7b6de and taken through the ECO stage again at a0fc80b (`top_eco_4`), gives SIGNOFF FAIL with 20 checks passed in a full `signoff run` (`top_signoff_6`, `runs/top_v10.rst`). Its netlist is equivalent to the RTL, LVS traces no short and the static drop is 1.89% on VDD and 2.11% on VSS against 2.5%; those checks failed in that run only on pending rows whose faults were mended, and passed when run again (`top_signoff_7`). The project's scan shift simulation passes through every chain of both levels on the same databases. Open at the top are setup (-123.5 ps in the hub's first divider, -145.8 ps on the APB response path), hold at FF (-82.9 ps on `apb_pslverr`), 35 clock pins over the slew limit, 65 signal pins over the slew limit, 365 DRC markers of the M6 width rule on the power straps, and 3 routing violations. The repository's head holds the fixes for the next build of the top, which this build does not contain: the APB response decode taken from registers, the derivation's mantissa index held so that synthesis keeps it, clock-tree buffers moved to their registers and M6 straps within the deck's width limit. Builds of the top with them have reached the global route: 333 units of overflow on the first pass (`top_route_18`), and 2,981 and 1,728 on two passes that also had a tie cell for every tied pin (`top_route_19`, `top_route_20`), most of it at tile 0's pin edge, so the local tie cells are taken out again. The head's exact combination of those reached the global route with 262 units (`top_route_21`). With the dividers' reciprocal held as Booth digits, the tie-low net split into cells for groups of 32 tile pins and far clock pins given their own tree buffer, the next build reached it with 132 units, none at tile 0 (`top_route_22`, setup -119.5 ps), and routed with no violation (`top_route_23`: setup -173.8 ps on a trip across the clock trunk's legs before the ECO's tap padding, hold -31.6 ps, `apb_penable` to `apb_pslverr` -62.1 ps). Its ECO stage (`top_eco_5`) brought setup to -136.3 ps (the hub's trips into tiles 0 and 1; no divider path among the worst), `apb_penable` to `apb_pslverr` to -22.4 ps and hold to -4.7 ps at FF, but its re-route of 1,437 nets stopped at 11,022 router violations in the full strips, so that final database is not fit for sign-off; the scan shift passes on it, the SLVT share is 14.9%, and flat timing at SS gives -185.5 ps on the same trips with the tie-low artifact gone. `signoff run --only slack,clocks,electrical` on it (`top_signoff_8`) passes hold at every corner and finds 1 clock pin (60.7 ps at TT) and 20 signal pins over the slew limits, against 35 and 65 in `top_signoff_6`. It has not been signed off in full (`runs/top_v11.rst`, `runs/top_v11_final.png`). `build/llr_top` now holds that build; the figures of `top_signoff_6` above are from the former one.
 
 ![routed tile](runs/tile_route_4.png)
 
