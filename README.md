@@ -12,18 +12,18 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off; top: -123.5 ps in the core clock and -145.8 ps on the APB response path at sign-off, -564.6 ps in flat timing (inside tile 0, behind the single tie-low net); the next build: -27.6 ps placed (ideal clocks), -91.8 ps after the clock tree, -160.4 ps on the global route (hub divider); the Booth-digit build: -0.5 ps placed, -86.0 ps after the clock tree, -119.5 ps on the global route, -173.8 ps routed before the ECO | `tile_signoff_13`; `top_signoff_6` (7e7b6de, ECO at a0fc80b); `top_place_31`, `top_cts_21`, `top_route_18` (018d228); `top_place_34`, `top_cts_24`, `top_route_22`, `top_route_23` (3c59cfa) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps; top: -82.9 ps at FF on `apb_penable` to `apb_pslverr`, -8.1 ps on 12 endpoints from `sample_valid`, -2.7 ps at SS in the dividers; +3.1 ps at FF through the tiles' pins in flat timing; the next build: +8.0 ps at FF after the clock tree, -29.5 ps on the global route | `tile_signoff_13`, `top_signoff_6`, `top_cts_21`, `top_route_18` |
+| core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off; top: -123.5 ps in the core clock and -145.8 ps on the APB response path at sign-off, -564.6 ps in flat timing (inside tile 0, behind the single tie-low net); the next build: -27.6 ps placed (ideal clocks), -91.8 ps after the clock tree, -160.4 ps on the global route (hub divider); the Booth-digit build: -0.5 ps placed, -86.0 ps after the clock tree, -119.5 ps on the global route, -173.8 ps routed before the ECO; the Booth-digit build after its ECO: -136.3 ps at sign-off's slack check (hub's trips into tiles 0 and 1), -22.4 ps on the APB response, -185.5 ps in flat timing | `tile_signoff_13`; `top_signoff_6` (7e7b6de, ECO at a0fc80b); `top_place_31`, `top_cts_21`, `top_route_18` (018d228); `top_place_34`, `top_cts_24`, `top_route_22`, `top_route_23` (3c59cfa); `top_eco_5`, `top_signoff_8` (73a4533) |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps; top: -82.9 ps at FF on `apb_penable` to `apb_pslverr`, -8.1 ps on 12 endpoints from `sample_valid`, -2.7 ps at SS in the dividers; +3.1 ps at FF through the tiles' pins in flat timing; the next build: +8.0 ps at FF after the clock tree, -29.5 ps on the global route; the Booth-digit build after its ECO: passes at every corner in sign-off's slack check (+0.06 ps), +6.4 ps at SS in flat timing | `tile_signoff_13`, `top_signoff_6`, `top_cts_21`, `top_route_18`; `top_signoff_8` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, `top_signoff_6` |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, `top_signoff_6` |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
-| SLVT share | at most 32% at each level | tile 28.0% of 53,667 cells; top 20.0% of 88,333 cells | `tests/targets/vt_share.tcl` on the final databases of `tile_route_7` and `top_eco_4` |
+| SLVT share | at most 32% at each level | tile 28.0% of 53,667 cells; top 20.0% of 88,333 cells; the Booth-digit build 14.9% of 87,715 cells | `tests/targets/vt_share.tcl` on the final databases of `tile_route_7` and `top_eco_4`; `top_eco_5` |
 | tile starting utilization | 58% | 58.1% (66.9% routed, flow report) | `tile_route_5` |
 | channels between tiles | at most 12 um | 4.32 um in the southern leg, 8.64 um in the eastern leg | `top_place_15` |
 | strips | at most 20 um | 19.44, 19.87, 19.87 um | `top_place_15` |
 | static IR drop | 3% (0.5% tile, 2.5% top) | tile: the `ir` check passes; top: 1.89% on VDD and 2.11% on VSS with the resized grid (M6 straps of 0.864 um, which break the M6 width rule; the head's 0.576 um straps at the same pitch are not yet checked) | `tile_signoff_13`, `top_signoff_6` |
-| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; top `clk` 235.2 ps SS, 177.4 ps TT, 146.9 ps FF, insertion 1,007.5 ps at SS (mean); `pclk` 66.4 ps at SS; the command's own port-skew items pass at every corner | `tile_route_5`; `top_eco_4` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`); `top_signoff_6` |
-| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5 with no violations; top routed on M2-M7, no violations after the detailed route, 300 in the router's count after the ECO's re-route, 3 in the sign-off check | `tile_route_6`, `top_route_17`, `top_eco_4`, `top_signoff_6` |
+| skew at port registers | within 5% or 30 ps (ASAP7) | tile 26.4 ps SS, 25.0 ps TT, 25.6 ps FF; top `clk` 235.2 ps SS, 177.4 ps TT, 146.9 ps FF, insertion 1,007.5 ps at SS (mean); `pclk` 66.4 ps at SS; the command's own port-skew items pass at every corner; the Booth-digit build `clk` 189.2 ps SS, 140.7 ps TT, 114.9 ps FF, `pclk` 57.5, 43.2, 35.7 ps | `tile_route_5`; `top_eco_4` (`flow/clock_report.tcl`, `tests/targets/clock_targets.tcl`); `top_signoff_6`; `top_eco_5` |
+| layers | tile M1-M5; top M1-M7; M8-M9 power | tile routed on M2-M5 with no violations; top routed on M2-M7, no violations after the detailed route, 300 in the router's count after the ECO's re-route, 3 in the sign-off check; the Booth-digit build routed with no violations, and its ECO re-route left 11,022 | `tile_route_6`, `top_route_17`, `top_eco_4`, `top_signoff_6`; `top_route_23`, `top_eco_5` |
 | top global-route overflow | none before detailed routing | 100 units on the build of 7e7b6de (south strip's east end, clock entry, channel between tiles 9 and 10); 333 on the next build's first pass, 159 of them at the south strip's east end; 2,981 and 1,728 with local tie cells, most at tile 0; 262 at d7ad6d1; 132 with tie cells by groups, none at tile 0, most at the south strip's east end | `top_route_16`, `top_route_18`, `top_route_19`, `top_route_20`, `top_route_21`, `top_route_22` |
 | cells (estimates) | tile about 27,000; top about 18,000 | tile 45,002 (CANDIDATES = 3); top 56,158 at sign-off's synthesis count (56,361 in the next build) | synthesis, `top_signoff_6` |
 | power at TT | | tile 23.44 mW, top 356.7 mW with its twelve tiles, on the bench's workload | `tile_signoff_13`, `top_signoff_6` |
