@@ -118,10 +118,10 @@ is ``sample_valid`` to the input valid registers, -4.7 ps. ``flow/clock_report.t
 On the same final database (``build/llr_top`` pointed at this build): the scan shift simulation passes through
 every chain of both levels (``tests/scan_shift/run.sh``: the top's 16 chains of 3,210 flip-flops with 6,421
 random bits each in Verilator, the tile's 4 chains in Icarus, 0 failing checks). Flat timing across the hierarchy
-(``flow/flat_timing.tcl``, func mode at SS only) gives setup -185.5 ps over 1,281 endpoints and hold +6.4 ps;
+(``flow/flat_timing.tcl``, func mode) gives setup -185.5 ps over 1,281 endpoints and hold +6.4 ps;
 the worst paths are now real ones, the hub's entry state and entry valid trips into tiles 1 and 0 (-185.5 and
 -180.0 ps), and no longer the tie-low net's transition (-564.6 ps on ``top_eco_4``); through the tiles' pins
-setup -185.5 ps, hold +35.1 ps. The FF corner and the shift mode of flat timing were not run on this build.
+setup -185.5 ps, hold +35.1 ps. At FF in func mode no endpoint fails setup and hold is +5.1 ps, also through the tiles' pins. The shift mode of flat timing was not run on this build.
 ``signoff run signoff/llr_top.toml --only slack,clocks,electrical -j 8`` on it (``top_signoff_8``, 41 minutes; the
 other checks were not run, so the result is SIGNOFF PARTIAL, not signed off)::
 

@@ -13,7 +13,7 @@ The routed tile with the table in beats (run `tile_route_4`, before the ECO, whi
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 903.3 ps, 30 ps setup uncertainty, 5% OCV | tile: +9.6 ps at sign-off; top: -123.5 ps in the core clock and -145.8 ps on the APB response path at sign-off, -564.6 ps in flat timing (inside tile 0, behind the single tie-low net); the next build: -27.6 ps placed (ideal clocks), -91.8 ps after the clock tree, -160.4 ps on the global route (hub divider); the Booth-digit build: -0.5 ps placed, -86.0 ps after the clock tree, -119.5 ps on the global route, -173.8 ps routed before the ECO; the Booth-digit build after its ECO: -136.3 ps at sign-off's slack check (hub's trips into tiles 0 and 1), -22.4 ps on the APB response, -185.5 ps in flat timing | `tile_signoff_13`; `top_signoff_6` (7e7b6de, ECO at a0fc80b); `top_place_31`, `top_cts_21`, `top_route_18` (018d228); `top_place_34`, `top_cts_24`, `top_route_22`, `top_route_23` (3c59cfa); `top_eco_5`, `top_signoff_8` (73a4533) |
-| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps; top: -82.9 ps at FF on `apb_penable` to `apb_pslverr`, -8.1 ps on 12 endpoints from `sample_valid`, -2.7 ps at SS in the dividers; +3.1 ps at FF through the tiles' pins in flat timing; the next build: +8.0 ps at FF after the clock tree, -29.5 ps on the global route; the Booth-digit build after its ECO: passes at every corner in sign-off's slack check (+0.06 ps), +6.4 ps at SS in flat timing | `tile_signoff_13`, `top_signoff_6`, `top_cts_21`, `top_route_18`; `top_signoff_8` |
+| hold, SS and FF | met, 8 ps uncertainty | tile: +0.4 ps; top: -82.9 ps at FF on `apb_penable` to `apb_pslverr`, -8.1 ps on 12 endpoints from `sample_valid`, -2.7 ps at SS in the dividers; +3.1 ps at FF through the tiles' pins in flat timing; the next build: +8.0 ps at FF after the clock tree, -29.5 ps on the global route; the Booth-digit build after its ECO: passes at every corner in sign-off's slack check (+0.06 ps), +6.4 ps at SS and +5.1 ps at FF in flat timing | `tile_signoff_13`, `top_signoff_6`, `top_cts_21`, `top_route_18`; `top_signoff_8` |
 | throughput | 48 symbols a cycle | 48 | bench `workload`, `top_signoff_6` |
 | sample-to-LLR latency | at most 24 cycles | 19 | bench `workload`, `top_signoff_6` |
 | bin update loop | within two cycles | two-cycle loop, all bins on one edge | specification; bench |
