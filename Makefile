@@ -96,7 +96,7 @@ FORCE:
 -include flow/llr_top/rules.mk
 
 # checks
-.PHONY: ci model-test reset-sim bench cases
+.PHONY: ci model-test reset-sim four-candidates bench cases
 
 ci:
 	tests/ci.sh
@@ -106,6 +106,9 @@ model-test:
 
 reset-sim:
 	tests/reset_sim/run.sh
+
+four-candidates:
+	tests/four_candidates/run.sh
 
 bench:
 	signoff run signoff/llr_top.toml --only lock,design,bench --out build/signoff/bench_top

@@ -85,6 +85,9 @@ Other checks
    * - bench, coverage and mutants at both levels
      - ``signoff run ... --only lock,design,bench,coverage,mutants``
      - passed
+   * - the bench's twelve runs on tiles with four candidate levels (CANDIDATES = 4), against the model's four-candidate cases (see below)
+     - ``make four-candidates`` (``tests/four_candidates/run.sh``)
+     - 12 of 12 passed (run ``four_candidates_1``); fails on each of 19 faults of the four-candidate code tried in scratch copies
    * - scan shift through every chain, from the databases (see below)
      - ``tests/scan_shift/run.sh``
      - passed at both levels on placed databases and on the final databases (the signed-off tile, and the final top of run ``top_eco_7``: 16 chains of 3,210 flip-flops, 6,421 bits each)
@@ -129,8 +132,15 @@ The tile runs in Icarus on the kit's cell models, which are four-state, so an un
 
 The top's run used a placed database whose chains were stitched after repair, before the placement script called the stitching step, so its lockup latches were not yet legalized. A tile database with the scan enable of one flop tied low failed with 893 mismatches in chain 0, and one with a flop's scan input cut failed the trace after 548 flops of chain 0.
 
+Four candidates
+===============
+
+The design is built with CANDIDATES = 3, and the sign-off bench, coverage and mutants elaborate it so; code that the parameter switches off is neither counted nor drawn. ``tests/four_candidates/run.sh`` therefore replays the bench's twelve runs on tiles with CANDIDATES = 4. It writes the model's four-candidate cases (``python3 model/cases.py --candidates 4``) into its build folder, copies ``rtl/llr_tile.sv`` there with the parameter's default set to 4, which all twelve tiles take because ``llr_top`` sets no parameter on them, and passes the folder to the bench with ``+cases=``. The four-candidate cases differ from the committed ones on 43 expected output lines, all in ``sweep``, and a tile left at three candidates fails ``sweep``. Results and the faults tried are in the run record of the four-candidate runs.
+
 Known weaknesses
 ================
+
+The four-candidate replay runs the RTL only: no gate-level simulation, reset simulation or flow has been run with CANDIDATES = 4, and it builds the tile from a copy whose only change is the parameter's default, not from the file as committed.
 
 Four mutants survive the bench, each listed with its reason in the run record of the mutant runs. None of them can reach a port of ``llr_top``: bit 0 of a tile's resolved map, which three candidates read only as ``>= 2``; the reset term of a table-copy clock gate, since the first table after a reset overwrites the copy before any symbol uses it; and, at the tile, the reset and write enable of the decoded bin register, which a tile reset of at least two cycles clears before the chain registers take it.
 

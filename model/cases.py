@@ -1,4 +1,8 @@
-"""Regenerate every case with ``python3 model/cases.py --out tests/cases``."""
+"""Regenerate every case with ``python3 model/cases.py --out tests/cases``.
+
+``--candidates 4`` gives the cases of tiles built with four candidate levels, which
+tests/four_candidates/run.sh writes into its build folder and replays.
+"""
 
 import argparse
 import math
@@ -180,9 +184,9 @@ ABORTED = "aborted"
 class Runner:
     """Runs one scenario against the model in the order of the two clocks' edges."""
 
-    def __init__(self, name, script, seed):
+    def __init__(self, name, script, seed, candidates=CANDIDATES):
         self.name = name
-        self.top = m.LlrTop(candidates=CANDIDATES)
+        self.top = m.LlrTop(candidates=candidates)
         self.core_period = self.top.core_period_ps
         self.rng = random.Random(seed)
         self.rst_low = set(range(START_RST_CYCLES))
@@ -912,8 +916,8 @@ CASES = [
 ]
 
 
-def generate(name, script, check, seed):
-    run = Runner(name, script, seed)
+def generate(name, script, check, seed, candidates=CANDIDATES):
+    run = Runner(name, script, seed, candidates)
     run.run()
     check(run)
     return run
@@ -923,13 +927,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--candidates", type=int, choices=(3, 4), default=CANDIDATES,
+                        help="candidate levels per symbol in the tiles (the design's CANDIDATES)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for seed, (name, script, check) in enumerate(CASES, start=1):
         if args.only and name not in args.only:
             continue
         began = time.time()
-        run = generate(name, script, check, seed)
+        run = generate(name, script, check, seed, args.candidates)
         run.write_files(args.out)
         print(f"{name}: {len(run.core_in)} core cycles, {len(run.apb_in)} APB cycles, "
               f"{sum(v for k, v, p in run.core_out)} valid outputs, {time.time() - began:.1f} s")

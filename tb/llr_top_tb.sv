@@ -9,6 +9,7 @@ module llr_top_tb;
   localparam int APB_RESET_EDGES = 3;
   localparam int LATENCY_LIMIT = 24;
   localparam int IDLE_BEFORE_LATENCY = 24;
+  // +cases=FOLDER reads another set, such as the four-candidate cases of tests/four_candidates
   localparam string CASE_FOLDER = "tests/cases";
 
   // both resets start released, so that a case that opens in reset gives them a falling
@@ -69,6 +70,7 @@ module llr_top_tb;
   logic [31:0] lengths [2];
 
   string test_name;
+  string case_folder = CASE_FOLDER;
   real period_ns;
   int half_ps;
   int core_cycles;
@@ -152,7 +154,7 @@ module llr_top_tb;
     string base;
     int lines;
 
-    base = {CASE_FOLDER, "/", test_name};
+    base = {case_folder, "/", test_name};
 
     scan_file({base, ".length.hex"}, 8, 15, 2, lines);
     if (lines != 2)
@@ -393,6 +395,8 @@ module llr_top_tb;
       fail("no +test=NAME");
     if (!$value$plusargs("period_ns=%f", period_ns))
       fail("no +period_ns");
+    if ($value$plusargs("cases=%s", case_folder))
+      $display("cases from %s", case_folder);
     half_ps = 2 * $rtoi($floor(period_ns * 250.0)) + 1;
 
     load_case();

@@ -22,10 +22,12 @@ passed() {
   grep -q '^pass' "$log/$1.result" 2>/dev/null
 }
 
-# function of the RTL: model self-test, bench, coverage and mutants at both levels, reset simulation
+# function of the RTL: model self-test, bench, coverage and mutants at both levels, reset simulation,
+# and the bench's runs on tiles with four candidate levels
 function_group() {
   step model python3 -m pytest -q model/test_model.py
   step reset_sim tests/reset_sim/run.sh
+  step four_candidates tests/four_candidates/run.sh
 }
 
 top_function() {
