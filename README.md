@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending`:
 
 ## Running it
 
-The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, the bench's twelve runs on tiles with four candidate levels (`tests/four_candidates/run.sh`, since the sign-off checks elaborate only the built setting of three), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit c5d5879, from a fresh clone with an empty HOME, it gave `ci: 9 passed, 0 failed` in about 10 minutes (and so on 2486e56, beside the top's clock-tree stage). A run of 299785e beside the top's sign-off and two flow stages failed once in the command's mutant runner (`Text file busy` when it started a bench script) and passed on the next run; that fault was not seen again.
+The test command is `bash .ci/run`. It installs what it needs and runs `make ci` (`tests/ci.sh`): the model's self-test, the four-state reset simulation, the bench's twelve runs on tiles with four candidate levels (`tests/four_candidates/run.sh`, since the sign-off checks elaborate only the built setting of three), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement with the slot check and `signoff run --early`, the top's synthesis and floorplan with `signoff run --early`, and the floorplan and scan check. It ends with a line `ci: N passed, N failed`. On commit a48ff06, from a fresh clone with an empty HOME, it gave `ci: 10 passed, 0 failed` in about 11 minutes; before the four-candidate step it gave `ci: 9 passed, 0 failed` on c5d5879 and 2486e56. A run of 299785e beside the top's sign-off and two flow stages failed once in the command's mutant runner (`Text file busy` when it started a bench script) and passed on the next run; that fault was not seen again.
 
 `make signoff` builds both levels to GDS and runs `flow/signoff.sh`: `signoff run` in full at the tile and then the top, the scan shift simulation (`tests/scan_shift/run.sh`), the reset simulation, flat timing across the hierarchy (`flow/flat_timing.tcl`, each mode at SS and FF), and the scripts of `tests/targets` for the SLVT share, the starting utilization, the bench's latency and throughput and the skew at port registers. Only SIGNOFF PASS counts as signed off. The present top was built by `make top-final` at commit feafd2c from its floorplan to its final database and GDS, on the synthesis of 2486e56 and the tile of `tile_signoff_15`. The whole `make signoff` has not been run in one go on this build: the command ran at the tile in full (`tile_signoff_15`) and at the top on every check but bench, coverage and mutants (`top_signoff_13`, `top_signoff_14`), and the project's own checks were run one at a time on the same databases (`runs/top_v13.rst`; flat timing in func mode only). Other targets: `make tile-final`, `make tile-views`, `make tile-eco-route`, `make tile-swap`, `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-final`, `make scan-shift`, `make bench`, `make cases` (regenerates `tests/cases` from the model), `make reset-sim`, `make four-candidates`. Each stage keeps its database under `build/`, and reruns when the content of its inputs changes.
 
